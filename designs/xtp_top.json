@@ -1,0 +1,27 @@
+{
+  "top": "xtp_top",
+  "files": ["rtl/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xtp_tb",
+    "files": ["model/xtp_model.sv", "tb/xtp_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/xtp_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings/xtp_top.tcl", "sdc": ["constraints/xtp_top.sdc"]},
+  "goal": {"figure": "bench_hard_sector_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Multi-Bit Error Tolerant Caches Using Two-Dimensional Error Coding"]}
+}

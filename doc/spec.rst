@@ -1,0 +1,920 @@
+==========================
+Tapaculo-XTP specification
+==========================
+
+Tapaculo-XTP is the cross-track parity combiner of a shingled TDMR drive. A
+parity group holds up to eight 4 KB data sectors at one angular position on
+adjacent tracks and one parity sector, which is the bitwise XOR of the data
+sectors. The per-track LDPC code is the horizontal code and the group parity is
+the vertical code of a two-dimensional code, as described in "Multi-Bit Error
+Tolerant Caches Using Two-Dimensional Error Coding" (Section 3). Where the LDPC
+decoder fails on one sector of a group, the block rebuilds that sector from the
+others. Where it fails on two, the block works with the decoders by soft
+exchange until they recover. Four groups are kept open at once.
+
+The block is xtp_top, built in ASAP7. Every beat is split by bit position
+across four identical slices (xtp_slice), which hold the syndromes and the soft
+state in SRAM macros. The top holds the port registers,
+the group tracker, the rebuild unit with its CRC-32 check, and the register
+port. The ports and registers are specified in the interface document.
+
+
+Function
+========
+
+Every decoded sector of a group is XORed into the group's syndrome. Each sector
+on a hard stream names its group slot and its member number, and the group
+tracker keeps a received map and a failed map for each slot, so a sector that
+is sent or declared twice is refused and counted. A sector that the per-track
+decoder could not correct is sent as a failure declaration. Once every member
+of the group's member mask has been received or declared failed, the group is
+judged by its number of failed members.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Failed members
+     - Outcome
+   * - 0
+     - Zero check. The syndrome must be zero. The group is reported clean or
+       inconsistent, and its slot is freed.
+   * - 1
+     - Rebuild. The syndrome is the lost sector. It is read out, CRC-checked
+       and sent to the buffer manager on the rebuilt-sector port.
+   * - 2
+     - Soft exchange. The block keeps min-sum check-node state for the two
+       failed members and returns extrinsic LLRs to the decoders.
+   * - 3 or more
+     - The group is reported lost, and its slot is freed.
+
+A decoder that recovers a failed member sends that sector as data under the
+member's number. The group leaves soft exchange at the first beat of the
+recovered sector and is judged again once its last write has landed, so a group
+with one member still failed is rebuilt, and a group with none takes the zero
+check. The register port can close any group, which also ends its soft
+exchange.
+
+A hard stream takes a sector in 128 cycles, one beat a cycle. An update pass of
+the soft exchange takes 128 x U cycles, where U = 128 / SOFT_LANES is the number
+of cycles that the lanes of a slice spend on one beat. An extrinsic pass takes
+128 cycles.
+
+
+Data formats
+============
+
+Beats and bytes
+---------------
+
+A sector holds 4,096 bytes and is sent as 128 hard beats of 256 bits, numbered
+0 to 127. Byte k of a sector is bits [8(k mod 32)+7 : 8(k mod 32)] of beat
+floor(k / 32), with bit 7 of the byte as its most significant bit.
+
+LLRs
+----
+
+Soft beat w carries 256 LLRs of 4 bits, one for each bit of hard beat w.
+Position i (0 to 255) is bits [4i+3:4i] of the soft beat and belongs to bit i of
+hard beat w. An LLR is in sign-magnitude form. Bit 3 is the sign, set where a 1
+is more likely, and bits [2:0] hold the magnitude 0 to 7. Extrinsic LLRs use the
+same format, and a zero LLR (sign 0, magnitude 0) is an erasure.
+
+CRC-32
+------
+
+Every sector carries a CRC-32 with polynomial 0x04C11DB7, an initial value of
+zero and no final inversion, computed without reflection. The bytes are taken in
+order 0 to 4095, each with its most significant bit first. Bytes 4092 to 4095
+hold the CRC of bytes 0 to 4091, most significant byte first, so byte 4092 holds
+crc[31:24]. A sector checks when the CRC over all of its bytes is zero.
+
+With a zero initial value and no inversion the code is linear. The XOR of
+codewords is a codeword, so the parity sector and every rebuilt sector check
+like a data sector. Note that the all-zero sector also checks. This is a limit
+of the code, and the member maps, not the CRC, guard against a rebuild from the
+wrong group state.
+
+Two values for test vectors follow from these rules. The CRC of the nine ASCII
+bytes "123456789" is 0x89A1897F. A sector whose byte k equals k mod 256 for
+k < 4092 carries 0x51CBE9E8 in bytes 4092 to 4095.
+
+Members and slots
+-----------------
+
+A group has members 0 to 8, and any of them may be the parity sector, since the
+block treats all members alike. The four group slots 0 to 3 are named by the
+group field of every port. Register MEMBERSg gives the members of the group
+that opens in slot g. During soft exchange the two failed members are called
+soft slots. Soft slot 0 is the failed member with the lower number and soft
+slot 1 the one with the higher number.
+
+Slices
+------
+
+Slice p (0 to 3) holds the same 64 bit positions of every beat, so hard word w
+and soft beat w of a slice cover the same bits. Slice-local position j (0 to 63)
+of slice p is bit 64p+j of the hard beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Data
+     - Part held by slice p
+   * - Hard beat (hsN_data, 256 bits)
+     - bits [64p+63:64p]
+   * - Soft beat (sx_llr_data and sx_ext_data, 1,024 bits)
+     - bits [256p+255:256p], which are positions 64p to 64p+63
+   * - Rebuilt word 2w and 2w+1 (rb_data, 128 bits)
+     - word 2w comes from slices 0 and 1, word 2w+1 from slices 2 and 3
+
+
+Hierarchy
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Unit
+     - Function
+   * - xtp_top
+     - soft exchange port
+     - port registers for the LLR input and the extrinsic output, input skid
+       buffer, tag alignment, ownership and pass order checks
+   * - xtp_top
+     - hard stream ports
+     - two port registers and skid buffers, beat pairing and arbitration into
+       read-modify-write commands
+   * - xtp_top
+     - group tracker
+     - group slots and their states, member maps, written-word and
+       nonzero-word maps, soft state ownership, rebuild scheduling, status and
+       error counters
+   * - xtp_top
+     - rebuild
+     - syndrome read sequencer, CRC-32 check, double buffer in two 256x128
+       macros, 128-bit output
+   * - xtp_top
+     - register port
+     - pclk front end, four-phase crossing, register file in the core domain,
+       ID register that reports SOFT_LANES
+   * - xtp_slice
+     - syndrome unit
+     - four 128x64 two-port macros, one per group slot, and a
+       read-modify-write pipeline with forwarding
+   * - xtp_slice
+     - soft update unit
+     - SOFT_LANES lanes and four 64x256 single-port state macros
+   * - xtp_slice
+     - extrinsic generator
+     - 64 positions a cycle
+
+xtp_slice is hardened once and placed four times. SOFT_LANES is a parameter of
+xtp_slice set by its default, and the top instantiates the slices without
+overrides. SOFT_LANES is 64 or 32, the two values in the accepted range for
+which U is a whole number of cycles. The value chosen is set after the first
+synthesis. Every input and output of the slice is registered inside the slice.
+
+
+Units and pipelines
+===================
+
+In the slice tables below, cycle c is the cycle in which a request is on the
+slice's input pins. The slice input register captures it at the end of c.
+
+Hard stream ports and pairing
+-----------------------------
+
+Each hard stream enters through a port register and a skid buffer, which lets
+hsN_ready come from a register. The skid buffer is passed by when it is empty.
+A pairing stage looks at the head beat of each stream in every cycle and
+chooses which heads go on.
+
+* Heads of one group and one beat number form a pair. They go together in one
+  cycle and make one command.
+* Heads of one group and different beat numbers go one at a time, the stream
+  that is behind first. Counted modulo 128, stream N is behind when the other
+  stream's beat number minus its own is 1 to 63. With a difference of exactly
+  64, hs0 goes first. This lets streams that are a few beats apart realign into
+  pairs, also across the end of a sector.
+* Heads of different groups both go in the same cycle, to different macros.
+* A head with no head on the other stream goes at once.
+* A head that waits for a soft drain (see Group tracker) holds only its own
+  stream, unless the other head is its pair partner.
+
+The group tracker decides each sector at its beat 0 as the beat passes the
+pairing stage. Beats of sectors taken as data become commands, each with its
+group, word (the beat number), data and fresh flag. Beats of failure
+declarations and of dropped sectors keep their place in the pairing but send no
+command, so two streams stay in step across a declared failure. The two beats
+of a cycle use the two command lanes of the slices, and each slice receives its
+64 bits of each beat. The fresh flag is set when the word's bit in the slot's
+written-word map is clear, and the bit is set as the command leaves.
+
+Syndrome update
+---------------
+
+Each slice holds one 128x64 two-port macro for each group slot, in which word w
+is the slice's part of the syndrome of beat w. Every command is a
+read-modify-write of one word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Syndrome unit
+   * - c
+     - Command on the slice pins (cmd0, cmd1).
+   * - c+1
+     - Read address to the group's macro, captured at the end of c+1.
+   * - c+2
+     - The read data, or the forwarding register, or zero for a fresh word,
+       is XORed with data0 and data1 and goes straight to the write port. The
+       word is written at the end of c+2, and the forwarding register and the
+       flag registers load at the same edge.
+   * - c+3
+     - wr_valid[g] and wr_nonzero[g] for the write are on the slice pins.
+
+Two commands of one cycle for one group always name one word, which the top
+guarantees, and they form one write of read data XOR data0 XOR data1. Commands
+of one cycle for different groups go to different macros and do not interact.
+
+Each macro has its own forwarding register, which holds the word number and the
+data of its last write. A command whose read is captured on the same edge as a
+write of the same word takes the forwarding register instead of the read data.
+A word hit in two consecutive cycles therefore loses no update, also when two
+macros are written on one edge. A fresh command counts its read data as zero,
+whatever the macro or the forwarding register holds.
+
+Each slice reports, per macro, whether the word it wrote is nonzero. The group
+tracker ORs the flags of the four slices and keeps one nonzero-word map per
+slot, in which bit w tells whether the last value written to word w is nonzero.
+The zero check of a clean group therefore needs no read pass.
+
+Soft update
+-----------
+
+Each position of the group that owns the soft state keeps 8 bits of min-sum
+state: the sign parity, the two smallest magnitudes (min1 and min2) and the
+index of the smallest, which is one bit since at most two members are in soft
+exchange. The 512 bits of state of one beat in a slice are held as one word in
+each of two 64x256 macros. Even beats use macros 0 and 1, odd beats macros 2
+and 3, at word w/2 (rounded down). Positions 0 to 31 of the beat are in the
+first macro of the pair and positions 32 to 63 in the second. Position k of a
+macro word occupies bits [8k+7:8k], with the sign parity in bit 0, min1 in bits
+[3:1], min2 in bits [6:4] and the index in bit 7.
+
+An update pass of soft slot 0 starts the state from the syndrome and reads no
+state. An update pass of soft slot 1 reads the state and updates it. For each
+position, with s the LLR's sign and m its magnitude, the passes do the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pass
+     - State written
+   * - soft slot 0
+     - parity = syndrome bit XOR s, min1 = m, min2 = 7, index = 0. The
+       syndrome word is read from the owner's 128x64 macro at the word of the
+       same beat, and counts as zero where it has not been written since the
+       group opened (soft_syn_zero).
+   * - soft slot 1
+     - parity = parity XOR s. If m < min1, then min2 = min1, min1 = m and
+       index = 1. Otherwise min2 = min(min2, m).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Soft update unit
+   * - c
+     - Update command on the slice pins. soft_ready is low in cycles c+1 to
+       c+U-1.
+   * - c+1
+     - Read address to the owner's syndrome macro (soft slot 0) or to the
+       beat's state pair (soft slot 1), captured at the end of c+1.
+   * - c+2 to c+U
+     - The lanes update the 64 positions of the beat. Its state is written
+       at the end of c+U at the latest, so a command in cycle c+U, which reads
+       at the end of c+U+1, finds it.
+
+The single-port state macros are never read and written on one edge, because a
+command can follow an update beat only after U cycles.
+
+Extrinsic generator
+-------------------
+
+An LLR beat sent in extrinsic mode for soft slot j returns, for each position,
+an LLR whose sign is the sign parity XOR the beat's own sign, and whose
+magnitude is min2 where the index equals j, else min1. Only the sign bits of an
+extrinsic request are used. The generator reads one state pair a cycle, so an
+extrinsic pass takes 128 cycles. A refused beat (soft_refuse) reads nothing and
+returns zeros with the same latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Extrinsic generator
+   * - c
+     - Extrinsic command on the slice pins.
+   * - c+1
+     - Read address to the beat's state pair, captured at the end of c+1.
+   * - c+2
+     - Extrinsic values of 64 positions, captured in the result register at
+       the end of c+2.
+   * - c+3
+     - Slice output register, loaded at the end of c+3.
+   * - c+4
+     - ext_valid and ext_data on the slice pins.
+
+Soft exchange port
+------------------
+
+The LLR input passes a port register and a skid buffer, which is passed by when
+it is empty. The port checks each beat against the soft state's ownership and
+the pass order given in the interface document, in the order in which the beats
+are accepted. An update beat that passes the check becomes a slice command. A
+dropped update beat sends no command. Every extrinsic beat becomes a slice
+command, with soft_refuse set where it is refused, so every extrinsic beat comes
+back once, in order, and after the same latency. The tags (group, soft slot and
+beat) travel alongside the data to sx_ext_group, sx_ext_slot and sx_ext_beat.
+
+sx_llr_ready falls only when the skid buffer is full, which happens only while
+the slices hold soft_ready low after an update beat. The path of an extrinsic
+beat that goes straight to the slices takes six edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - 0
+     - Top port register. The beat is accepted.
+   * - 1
+     - Slice input register.
+   * - 2
+     - State macro read.
+   * - 3
+     - Slice result register.
+   * - 4
+     - Slice output register.
+   * - 5
+     - Top output register. sx_ext_valid is high until edge 6.
+   * - 6
+     - The decoder array samples the extrinsic beat.
+
+Group tracker
+-------------
+
+The tracker is the control-heavy unit of the block. It holds, for each slot g,
+a state, a member mask (copied from MEMBERSg when the slot opens), a received
+map and a failed map of 9 bits each, a written-word map and a nonzero-word map
+of 128 bits each, and a flag for each member that is being recovered. It also
+keeps the expected next beat of each stream, the owner of the soft state and
+the pass order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Meaning
+   * - FREE
+     - The slot holds no group.
+   * - OPEN
+     - The group receives sectors and is not yet complete.
+   * - SOFT
+     - The group is complete with two failed members. It is in soft exchange
+       or waits for the soft state.
+   * - REBUILD
+     - The group is complete with one failed member. It waits for the rebuild
+       unit, and then its syndrome is read.
+
+**Sequence.** Each stream sends whole sectors of 128 beats in order. A beat
+that does not follow its stream's expected sequence is dropped and counted,
+and the sector in progress stays in progress. Such a beat has a wrong beat
+number, group or member while a sector is in progress, or a beat number other
+than 0 while none is. hsN_fail is read at beat 0 only.
+
+**Opening.** Only a beat 0 opens a slot. A beat 0 for a FREE slot g whose member
+is in MEMBERSg opens the slot. The maps are cleared, MEMBERSg is copied into the
+mask, and the sector is decided as below. A beat 0 for a FREE slot whose member
+is not in MEMBERSg is dropped and counted with the rest of its sector, and the
+slot stays FREE. Member
+numbers 9 to 15 are outside every mask.
+
+**Decisions.** The decision on a sector is made at its beat 0 and kept through
+its beat 127. When both streams present beat 0 of one group in one cycle, hs0's
+sector is decided first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Sector at beat 0, member m
+     - Decision
+     - Effect
+   * - m outside the mask
+     - DROP
+     - 128 dropped beats are counted.
+   * - hsN_fail = 1, m neither received nor failed
+     - DECLARE
+     - failed[m] is set at beat 0. The beats write nothing.
+   * - hsN_fail = 1, m received or failed
+     - DROP
+     - Counted as a duplicate sector and as 128 dropped beats.
+   * - hsN_fail = 0, m neither received nor failed
+     - TAKE
+     - received[m] is set at beat 0. Every beat is XORed into the syndrome.
+   * - hsN_fail = 0, m failed and not being recovered, slot OPEN, SOFT, or
+       REBUILD before its read starts
+     - RECOVER
+     - Every beat is XORed into the syndrome. failed[m] is cleared and
+       received[m] is set when the sector's last write has landed.
+   * - hsN_fail = 0, m received, or m being recovered
+     - DROP
+     - Counted as a duplicate sector and as 128 dropped beats.
+   * - any sector, slot REBUILD with its read started
+     - DROP
+     - 128 dropped beats are counted, and a duplicate where the rule above
+       would call the sector one.
+
+A RECOVER in a SOFT slot ends the soft exchange at beat 0. Ownership of the soft
+state is released at once, and the slot returns to OPEN. The recovered sector's
+first command waits only until the slices hold no slot-0 update beat of that
+group, which takes a few cycles. A RECOVER in a REBUILD slot returns the slot to
+OPEN before its read starts.
+
+**Completion.** A slot in OPEN is complete when every member of its mask is
+received or failed, no stream is in the middle of a sector naming the slot, and
+none of its commands is still in the slice pipeline, which means that the last
+write has landed and its nonzero flags have returned. On completion, the number
+of failed members decides the next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Failed
+     - Next state
+     - Event
+   * - 0
+     - FREE
+     - CLEAN if the nonzero-word map is all zero, else INCONSISTENT.
+   * - 1
+     - REBUILD
+     - The slot waits for the rebuild unit.
+   * - 2
+     - SOFT
+     - The slot waits for the soft state or is granted it.
+   * - 3 or more
+     - FREE
+     - LOST.
+
+**Soft state ownership.** One group at a time owns the soft state. It is
+granted when a slot is in SOFT and the state is free. When several slots wait,
+the grant goes round-robin, starting after the last owner, and after reset it
+starts at slot 0. The state is released when the owner leaves SOFT or is
+closed. The owner's pass order restarts at each grant.
+
+**Rebuild scheduling.** The tracker starts the rebuild of a slot in REBUILD when
+the rebuild unit is idle and has a free buffer. It passes the slot's
+written-word map with the start. When several slots wait, the order in which
+they are started is free. The slot becomes FREE when its last syndrome word has
+been read.
+
+**Close.** A write of CLOSE frees the named slots at once and releases the soft
+state if one of them owns it. A stream in the middle of a sector of a closed
+slot drops the rest of that sector, and those beats are counted. A close of a
+slot whose rebuild read has started takes effect when the read finishes, and
+the rebuilt sector is still sent. A close of a FREE slot does nothing. Commands
+of a closed group that are still in the slice pipeline land in the macro, but
+neither their data nor their flags affect the next group opened in that slot.
+
+**Slot hazards.** In any one cycle at most one of a command (a pair counts as
+one), a rebuild read and a slot-0 update targets one group's syndrome macro. No
+slot-0 update of a group is sent while commands of that group are in the slice
+pipeline, and no command of a group while its slot-0 update beats are.
+
+Rebuild
+-------
+
+The rebuild unit serves one group at a time. It reads syndrome words 0 to 127,
+one word every two cycles, from all four slices at once (256 bits, rd_data in
+cycle c+3 of each request). Words that have not been written since the group
+opened are replaced by zero at the top. Syndrome word w is written as buffer
+word 2w (bits [127:0]) and buffer word 2w+1 (bits [255:128]) into the free one
+of two 256x128 buffers, while the CRC runs over 128 bits a cycle.
+
+When a buffer is filled and its CRC is known, the REBUILT event is counted, and
+the CRC_FAIL event as well if the CRC is not zero. The buffer then drains at one
+word a cycle on the rebuilt-sector port while the other buffer fills, so a
+stream of rebuilds keeps rb_valid high. The read of the next group starts only
+when a buffer is free, so rb_ready held low stalls the rebuild unit and leaves
+waiting slots in REBUILD. With a buffer free, the first word of a rebuilt
+sector follows the last write of the sector that completed the group by the
+256 cycles of the read and a few cycles of pipeline.
+
+Register port crossing
+----------------------
+
+The register port runs on pclk. Its front end captures the request and passes it
+to the register file in the clk domain by a four-phase handshake of levels,
+each crossing through a two-flop synchronizer. The request fields and the
+response data are held stable while their level is high, so they cross as
+qualified data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 28
+
+   * - Step
+     - Clock
+     - Registers in series
+   * - reg_req and the fields captured by the port registers
+     - pclk
+     - 1
+   * - request level raised, fields held
+     - pclk
+     - 1
+   * - request synchronizer
+     - clk
+     - 2
+   * - access performed once, acknowledge level raised with the response
+     - clk
+     - 1
+   * - acknowledge synchronizer
+     - pclk
+     - 2
+   * - reg_ack and reg_rdata port registers
+     - pclk
+     - 1
+
+Without reset, reg_ack rises about five pclk cycles after reg_req is first
+sampled high. The request level falls as soon as the acknowledge level is seen,
+so an access is performed once. The register file drops the acknowledge level
+when it sees the request level low, and the front end starts the next access
+only when it sees the acknowledge level low.
+
+The register file also drives a ready level, which is low while the clk domain
+is in reset and rises once its request synchronizer has settled and reads low.
+The front end starts an access only while it sees the ready level high. The
+interrupt level, OR(IRQ_STATUS AND IRQ_ENABLE), crosses into pclk through a
+synchronizer and leaves on reg_irq.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 9 53
+
+   * - Macro
+     - Kit cell
+     - Count
+     - Use and organization
+   * - 128x64 two-port
+     - fakeregfile_128x64
+     - 4 per slice
+     - Syndrome of group slot g in macro g. Word w holds the slice's 64 bits
+       of beat w. The write mask is tied high.
+   * - 64x256 single-port
+     - fakeram7_64x256
+     - 4 per slice
+     - Soft state of the owner, 8 bits a position, organized as given under
+       Soft update.
+   * - 256x128 single-port
+     - fakeram_256x128
+     - 2 at the top
+     - Rebuild double buffer, one sector each. Word n holds bytes 16n to
+       16n+15 of the rebuilt sector.
+
+The 34 macros are placed as 32 in the four slices and 2 at the top. They are
+wrapped by rtl/xtp_sram_128x64.v, rtl/xtp_sram_64x256.v and
+rtl/xtp_sram_256x128.v.
+
+The macros are not cleared by reset. Every read of a syndrome word, whether by
+a command, by a slot-0 update or by the rebuild, takes the slot's written-word
+map, and a word not written since the group opened counts as zero. The soft
+state is read only after the owner's update passes of the current round have
+written it, and a buffer is sent only after the rebuild has filled it.
+
+The project's simulation models of the macros (tb/macros) have the kit cells'
+names and pins. Read data appears after the edge that captured the read and
+holds until the next read. The models return X when one address of a two-port
+macro is read and written on one edge, and on the read data of a single-port
+macro after a write cycle, so a missing forward or a wrong macro schedule shows
+in the testbench. wmask_in is a bit mask in which a 1 writes the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kit cell
+     - Pins
+   * - fakeregfile_128x64
+     - rclk, ren_in, raddr_in[6:0], rdata_out[63:0], wclk, wen_in,
+       waddr_in[6:0], wdata_in[63:0], wmask_in[63:0]
+   * - fakeram7_64x256
+     - clk, ce_in, we_in, addr_in[5:0], wd_in[255:0], rd_out[255:0]
+   * - fakeram_256x128
+     - clk, ce_in, we_in, addr_in[7:0], wd_in[127:0], rd_out[127:0]
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 16 44
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Registers
+   * - clk
+     - clk
+     - 1.0 ns
+     - 10 ns
+     - everything except the register port front end
+   * - pclk
+     - pclk
+     - 5.0 ns
+     - 10 ns
+     - register port front end, asynchronous to clk
+
+rst_n resets the clk domain and prst_n the pclk domain. Each reset pin is taken
+through a two-flop synchronizer in its own domain, for assertion as well as
+release, and no flop has an asynchronous reset, because the ASAP7 scan flops
+have no reset pin. The synchronized reset first clears the handshake output
+registers (the ready, valid and acknowledge outputs) at the edge at which it
+takes effect, and resets the rest of the domain one cycle later. Handshake
+outputs therefore change only just after a clock edge.
+
+Counting the clock edges from the first one after a reset pin falls, the
+synchronizer output falls after the second edge, and the handshake outputs are
+cleared at the third edge.
+With the fall close to an edge, each step may come one edge later. A transfer
+that completes at the third edge is discarded with everything in flight. While a
+domain is in reset its ports accept nothing. Release takes the same two steps in
+the same order, and a port accepts a transfer only once the logic behind it has
+left reset. A request raised in the first cycle after release is therefore held
+by the sender until it is accepted. The slices take the top's logic reset,
+which they may register once more. Both clocks must run during a reset, and
+each reset pin is held low for at least four pclk cycles.
+
+A reset of the clk domain alone (rst_n) has these effects.
+
+* hsN_ready, sx_llr_ready, sx_ext_valid and rb_valid fall. Beats in flight and
+  extrinsic beats not yet returned are discarded, and a rebuilt sector in the
+  middle of its transfer is cut short without rb_last.
+* Every slot becomes FREE with cleared maps, the soft state has no owner, and
+  every register returns to its reset value. The macros keep their contents,
+  which the cleared written-word maps hide.
+* The ready level falls. An access that is not yet acknowledged when the
+  front end sees the ready level fall is completed with reg_ack and a
+  reg_rdata of zero. A write completed this way may or may not have been
+  performed, which makes no difference, since every register is reset.
+* A new access waits until the ready level is high again and is then
+  performed once.
+
+A reset of the pclk domain alone (prst_n) has these effects.
+
+* reg_ack and reg_irq fall, and the front end returns to idle.
+* The register file completes any access that it has started. An access not
+  yet acknowledged is lost at the port, although the register file may have
+  performed it once.
+* After the reset, the front end serves reg_req only once it has sampled
+  reg_req low at some pclk edge since prst_n took effect, so a request held
+  high through the reset is not performed again. It also waits until the
+  acknowledge level of the register file is low.
+* The registers and every part of the clk domain are unaffected.
+
+
+Modes, scan and clock gates
+===========================
+
+The modes are func and shift. In shift, scan_en is high and both clocks run at
+100 MHz. The design is full scan with SDFH flops inserted by the flow. Chains
+hold at most 400 flops and one clock domain each, and each level exports its
+chains as ports. A slice has SCAN_CHAINS = 10 chains. The top has 16 chains of
+its own, so SCAN_PORTS = 4 x 10 + 16 = 56. Chain c of slice s uses
+scan_in[10s+c] and scan_out[10s+c], and the top's chains use bits 40 to 55. In
+the RTL every scan_out is tied low until the flow stitches its chain, and the
+slices' chains are wired through the top.
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind the wrapper
+rtl/xtp_clock_gate.v, with scan_en on the test enable (SE), so every gated clock
+runs in shift. Synchronizers are two flops (stage1_q, stage2_q) behind the
+wrapper rtl/xtp_sync.v. They carry the two reset pins into their own domains,
+the request level into clk, and the acknowledge, ready and interrupt levels
+into pclk.
+
+
+Floorplan
+=========
+
+The top is a rectangle of about 1.3:1. The four slices are 1:2 rectangles
+(width to height) at 53% utilization, which is the standard-cell area, fill and
+decap aside, over the core area that the macros leave free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Interface
+     - Edge of xtp_top
+     - Edge of xtp_slice
+   * - soft exchange
+     - north
+     - north
+   * - hard streams or commands
+     - west
+     - south
+   * - rebuilt sectors or rebuild read
+     - east
+     - south
+   * - register port
+     - south
+     - none
+   * - clock, reset, scan and control
+     - south, clock at the middle of the edge
+     - south
+
+The slices stand in one row under a north strip, with channels of at most
+12 um between them. Each slice takes its part of the soft bus straight down
+from the north pins above it, so the soft bus crosses no other slice. The north
+strip holds the soft exchange registers within about 40 um of their pins.
+Below the row, the hard stream pipeline lies west, the rebuild unit east with
+both 256x128 macros on the east edge and their pins facing west, and the
+tracker and register port south. The top's cells spread over the area that the
+outline leaves, which lowers its power density.
+
+In a slice, the soft input and output registers lie in a band about 10 um deep
+along the north edge. Below the band, the 64x256 macros stand in two columns
+of two, flush with the west and east edges, with their pins facing the central
+channel, which holds their hold buffers, the soft lanes and the extrinsic
+generator under a placement density limit. The 128x64 macros lie in the south
+part next to the syndrome logic. Macros are placed R0 or MY only. The kit
+macros have their pins on their own west edge, so the west column of a slice is
+placed MY, and the east column and the two buffers at the top are placed R0.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+
+Power grid and clock tree
+=========================
+
+A slice has M1 and M2 rails along the cell rows and M5 and M6 straps, and its
+supply pins are on M6. The top adds M7 straps across the die, joined to the
+slices' M6 pins by a macro grid, and an M8 and M9 mesh. VDD and VSS bumps each
+lie on a 50 um pitch, with the VSS array offset by 25 um in x and in y. A bump
+is a 16 um square pad, and its feed points are the M9 straps under it. Over the
+slice row the M7 to M9 straps are denser than over the rest of the top, and the
+drop is estimated on the floorplan with the bump sources before placement.
+
+The clock enters at the middle of the south edge. The top's clock tree is
+balanced to the slices' insertion delay as given by their Liberty views.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Derivation
+   * - slice width
+     - Two columns of 64x256 macros, each 33.25 um wide, leave a central
+       channel of 13.5 um in a slice 80 um wide. The 12 um limit applies to
+       the channels between slices, and this channel holds logic.
+   * - slice height
+     - 1:2 gives 160 um. The macro columns take 2 x 46.8 = 93.6 um under the
+       north band of 10 um, which leaves 56.4 um in the south for the 128x64
+       macros (8.36 x 33.6 um) and the syndrome logic.
+   * - slice cell area
+     - The macros take 4 x 1,556.1 + 4 x 280.9 = 7,348 um2 of the
+       12,800 um2 core, which leaves 5,452 um2. At 53% this holds 2,890 um2
+       of cells, or 0.15 um2 a cell on average at the cell budget.
+   * - central channel
+     - 13.5 x 93.6 um = 1,263.6 um2. It holds the hold buffers of the
+       1,056 inputs of the four 64x256 macros (264 each) and the lanes, while
+       the soft port registers go to the north band.
+   * - slice north pins
+     - 528 soft pins on 80 um, one per 0.15 um, which is three M5 tracks of
+       0.048 um a pin.
+   * - top width and height
+     - Four slices and three channels take 4 x 80 + 3 x 12 = 356 um. The
+       first estimate of the top is about 430 x 330 um, which is 1.30:1.
+   * - top north pins
+     - 2,072 soft exchange pins. The 512 data pins of each slice lie in the
+       80 um above it.
+   * - top east macros
+     - Below a north strip of about 40 um and the slice row,
+       330 - 40 - 160 = 130 um remain, and the two 256x128 macros stacked
+       take 2 x 84 = 168 um. The upper one reaches
+       into the east margin beside the slice row, which is 37 um wide against
+       its 16.72 um.
+   * - soft exchange
+     - 1,000 - 650 - 30 = 320 ps from the pin to the first flop, setup
+       included. The same holds from the output register's clock to the pin.
+   * - other ports
+     - Hard streams 1,000 - 450 - 30 = 520 ps, rebuilt sectors
+       1,000 - 400 - 30 = 570 ps, register port 5,000 - 2,000 - 30 = 2,970 ps.
+   * - syndrome loop
+     - 1,000 - 30 - 240 - 55 = 675 ps for the read data to the write pins,
+       less skew. The macro has only a typical view, so its 218 ps read and
+       50 ps write setup each carry a 10% derate (240 ps and 55 ps).
+   * - macro hold
+     - 50 ps of hold at every corner, about five hold buffers an input, placed
+       next to each macro's pin edge.
+   * - static IR drop
+     - Drop scales with current, so the limit at virus power is
+       3% / 1.25 = 2.4%. It is split into 0.4% for a slice and 2.0% for the
+       top. The slice row carries 26 mW of macros per slice
+       (4 x 4.0 + 4 x 2.5 mW) on 92 x 160 um of the row, or 1.8 W/mm2, and
+       about 2.5 W/mm2 with the logic, which the top's share covers.
+   * - cells as placed
+     - Slice 19,000 and top 16,000, so 4 x 19,000 + 16,000 = 92,000. The
+       synthesis ceilings are twice the estimates, 38,000 and 32,000.
+   * - update throughput
+     - An update pass takes 128 x U cycles. The goal on the product of
+       soft_sector_cycles and soft_lanes is 16,384, which 255 x 64 = 16,320
+       and 511 x 32 = 16,352 both meet.
+   * - scan
+     - A slice's 10 chains hold up to 4,000 flops and the top's 16 chains up
+       to 6,400.
+
+The following figures are set after the first synthesis: the value of
+SOFT_LANES, the cell count of each level, and the final outlines of the slice
+and the top. Until then the outlines above are first estimates.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - clocks
+     - the func and shift periods above, closed at SS, 0.63 V, 100 C
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps, with hold checked at SS and FF
+   * - port budgets
+     - as given with the ports in the interface document
+   * - SLVT cells
+     - at most 25% of the cells at each level, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail at 1.25 times virus power
+   * - extrinsic latency
+     - at most 8 cycles without contention, 6 planned
+   * - scan chains
+     - at most 400 flops each
+   * - hard_sector_cycles and extrinsic_sector_cycles
+     - at most 128 each
+
+
+Figures of the workload run
+===========================
+
+The testbench run +test=workload is the power virus. Both hard streams send
+random data into one group, while extrinsic passes and update passes alternate
+on a group in soft exchange and a rebuild drains. The run gives the activity
+for power analysis and prints FIGURE lines, each the largest value over the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Definition
+   * - hard_sector_cycles
+     - Cycles from the acceptance of a data sector's first beat to that of its
+       last, both counted, so 128 at full rate.
+   * - soft_sector_cycles
+     - The same for an update pass, 255 at 64 lanes and 511 at 32.
+   * - extrinsic_sector_cycles
+     - The same for an extrinsic pass, 128.
+   * - extrinsic_latency_cycles
+     - Edges from the one that accepts an LLR beat in extrinsic mode to the
+       one at which its extrinsic beat is sampled with sx_ext_valid.
+   * - soft_lanes
+     - SOFT_LANES as read from the ID register.
