@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hard", "+test=soft", "+test=recover", "+test=groups", "+test=registers", "+test=core_reset", "+test=port_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/spec.rst",
   "model": "model/xtp_model.sv",

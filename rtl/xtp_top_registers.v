@@ -112,8 +112,14 @@ always @(posedge clk) begin
         status_q <= (status_q & ~({6{status_clear}} & access_wdata_q[5:0])) | status_set;
         if (do_write & (access_addr_q == 8'h03))
             enable_q <= access_wdata_q[5:0];
-        if (do_write & (access_addr_q[7:2] == 6'b000001))
-            masks_q[9*access_addr_q[1:0] +: 9] <= access_wdata_q;
+        if (do_write & (access_addr_q == 8'h04))
+            masks_q[8:0] <= access_wdata_q;
+        if (do_write & (access_addr_q == 8'h05))
+            masks_q[17:9] <= access_wdata_q;
+        if (do_write & (access_addr_q == 8'h06))
+            masks_q[26:18] <= access_wdata_q;
+        if (do_write & (access_addr_q == 8'h07))
+            masks_q[35:27] <= access_wdata_q;
         close_q <= {4{do_write & (access_addr_q == 8'h01)}} & access_wdata_q[3:0];
         irq_q <= |(status_q & enable_q);
         counter_clear_q <= counter_clear;
