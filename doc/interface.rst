@@ -403,7 +403,7 @@ ends the exchange, or until the group is closed.
 Every extrinsic request returns exactly one beat on sx_ext_valid, with the same
 group, soft slot and beat number, in the order in which the requests were
 accepted. A request that goes straight to the slices returns six edges after
-the edge that accepted it. A request is refused when its group does not own the
+the edge that accepted it, and one that waited in the input skid buffer seven. A request is refused when its group does not own the
 soft state or when the round's two update passes are not complete. A refused
 request returns zeros and is counted in EXT_REFUSED_COUNT. The values of an
 extrinsic beat are given under Extrinsic generator in the specification.

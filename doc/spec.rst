@@ -348,9 +348,13 @@ command, with soft_refuse set where it is refused, so every extrinsic beat comes
 back once, in order, and after the same latency. The tags (group, soft slot and
 beat) travel alongside the data to sx_ext_group, sx_ext_slot and sx_ext_beat.
 
-sx_llr_ready falls only when the skid buffer is full, which happens only while
-the slices hold soft_ready low after an update beat. The path of an extrinsic
-beat that goes straight to the slices takes six edges.
+sx_llr_ready falls while the skid buffer is full, which happens only while the
+slices hold soft_ready low after an update beat. It also falls for one edge
+after each update beat of a running update pass, which stays within the update
+rate and leaves the skid buffer empty at the end of the pass, so that an
+extrinsic pass that follows at once is not stalled. The path of an extrinsic
+beat that goes straight to the slices takes six edges, and seven when the beat
+waited in the skid buffer, as the first beats after an update pass can.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +413,9 @@ than 0 while none is. hsN_fail is read at beat 0 only.
 **Opening.** Only a beat 0 opens a slot. A beat 0 for a FREE slot g whose member
 is in MEMBERSg opens the slot. The maps are cleared, MEMBERSg is copied into the
 mask, and the sector is decided as below. A beat 0 for a FREE slot whose member
-is not in MEMBERSg is dropped and counted with the rest of its sector, and the
-slot stays FREE. Member
-numbers 9 to 15 are outside every mask.
+is not in MEMBERSg opens the slot in the same way, and its sector is then
+dropped and counted with the rest of its beats. Member numbers 9 to 15 are
+outside every mask.
 
 **Decisions.** The decision on a sector is made at its beat 0 and kept through
 its beat 127. When both streams present beat 0 of one group in one cycle, hs0's

@@ -1,0 +1,6 @@
+set period [dict get {func 1000 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set register_period [dict get {func 5000 shift 10000} $mode]
+create_clock -name pclk -period $register_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]

@@ -1,0 +1,38 @@
+# prints the files, or the settings, that a stage of a level depends on, for the Makefile's stamps
+lassign $argv settings stage what
+source $settings
+
+set common [list $settings flow/platform.tcl flow/common.tcl]
+switch $stage {
+    synth {
+        set files [concat flow/platform.tcl flow/synth.tcl $rtl_files]
+
+        # synthesis reads few settings, so only their values count
+        set values [list $design $rtl_files $macros $blocks $flavors $synth_clock_ps]
+    }
+    floorplan {
+        set files [concat $common flow/floorplan.tcl $floorplan_script]
+    }
+    pdn {
+        set files [concat $common flow/pdn.tcl $pdn_script]
+    }
+    scan {
+        set files [concat $common flow/scan.tcl]
+    }
+    place {
+        set files [concat $common flow/place.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+    }
+    report {
+        set files [concat $common flow/report.tcl flow/picture.py $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+    }
+    default {
+        error "unknown stage $stage"
+    }
+}
+if {$what eq "values"} {
+    if {[info exists values]} {
+        puts $values
+    }
+} else {
+    puts [join $files \n]
+}

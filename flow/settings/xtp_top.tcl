@@ -1,0 +1,48 @@
+set design xtp_top
+set sdc_file constraints/xtp_top.sdc
+
+# the slice is a hardened block here, so its own RTL stays out of the top's synthesis
+set rtl_files [lsearch -all -inline -not -glob [lsort [glob rtl/*.v]] rtl/xtp_slice*]
+set macros {fakeram_256x128}
+set blocks {xtp_slice}
+set block_count 4
+
+# synthesis
+set flavors {LVT RVT}
+set synth_clock_ps 1000
+
+# floorplan
+set floorplan_script flow/floorplan_xtp_top.tcl
+set aspect_ratio 1.3
+set slice_channel_um 10.0
+set side_margin_um 30.0
+set core_margin_um 2.16
+set north_strip_density 0.45
+set north_strip_max_um 40.0
+set top_utilization 0.35
+set macro_halo_um 2.0
+set pin_layers {M4 M5}
+
+# power grid
+set pdn_script flow/pdn_xtp_top.tcl
+set bump_pitch_um 50.0
+set bump_size_um 16.0
+set bump_offset_um 25.0
+set supply_v 0.7
+
+# scan
+set scan_chains 16
+set scan_first_bit 40
+set scan_max_length 400
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_sync_first {*stage1_q*}
+
+# placement
+set place_density 0.55
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# run
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]

@@ -1,0 +1,100 @@
+TOP := xtp_top
+TOP_SETTINGS ?= flow/settings/$(TOP).tcl
+TOP_BUILD ?= build/$(TOP)
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RUN := BUILD=$(TOP_BUILD) SETTINGS=$(TOP_SETTINGS)
+TOP_COMMON := $(TOP_SETTINGS) flow/platform.tcl flow/common.tcl
+
+# Stamps hash like the slice's. A stage of the shared flow takes its inputs from inputs.tcl, and
+# a step of the top's own (views, bumps, IR estimate) names its files; both may add files.
+top_flow_stages := synth floorplan pdn scan place report
+top_stamp = $(TOP_STAMPS)/$(1).$(firstword $(shell { echo '$(TOOLS) $(NUM_THREADS) $(2)'; \
+    $(if $(filter $(1),$(top_flow_stages)),tclsh flow/inputs.tcl $(TOP_SETTINGS) $(1) values; \
+    cat $(shell tclsh flow/inputs.tcl $(TOP_SETTINGS) $(1) files);) cat $(3) /dev/null; } | sha256sum))
+top_done = rm -f $(TOP_STAMPS)/$(1).* && touch $@
+run_top = $(TOP_RUN) $(2) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/$(1).log; exit 1; }
+
+TOP_VIEWS := $(call top_stamp,views,$(SLICE_PLACE),flow/abstract_xtp_slice.tcl flow/platform.tcl $(SLICE_SETTINGS) \
+    constraints/$(SLICE).sdc $(wildcard constraints/$(SLICE)/*.sdc))
+TOP_SYNTH := $(call top_stamp,synth,$(TOP_VIEWS))
+TOP_FLOORPLAN := $(call top_stamp,floorplan,$(TOP_SYNTH))
+TOP_PDN := $(call top_stamp,pdn,$(TOP_FLOORPLAN))
+TOP_BUMPS := $(call top_stamp,bumps,$(TOP_PDN),flow/bumps_$(TOP).tcl $(TOP_COMMON))
+TOP_SCAN := $(call top_stamp,scan,$(TOP_BUMPS))
+TOP_IR := $(call top_stamp,ir,$(TOP_SCAN),flow/ir_estimate_$(TOP).tcl $(TOP_COMMON))
+TOP_PLACE := $(call top_stamp,place,$(TOP_SCAN),flow/place_$(TOP).tcl)
+TOP_REPORT := $(call top_stamp,report,$(TOP_PLACE))
+
+.PHONY: top top-views top-synth top-floorplan top-pdn top-bumps top-scan top-ir top-place top-report top-check top-early
+
+top: top-report top-ir top-check
+top-views: $(TOP_VIEWS)
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_FLOORPLAN)
+top-pdn: $(TOP_PDN)
+top-bumps: $(TOP_BUMPS)
+top-scan: $(TOP_SCAN)
+top-ir: $(TOP_IR)
+top-place: $(TOP_PLACE)
+top-report: $(TOP_REPORT)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_PLACE) ;
+$(TOP_BUILD)/bumps.toml: $(TOP_BUMPS) ;
+
+# The slice's views come from its placed database, each Liberty corner from a session of its own.
+# Synthesis reads the slow view under the block's plain name.
+$(TOP_VIEWS): $(SLICE_PLACE)
+	@mkdir -p $(TOP_STAMPS)
+	for view in lef ss ff; do \
+	    SLICE_DB=$(SLICE_BUILD)/5_place.odb VIEWS=$(SLICE_BUILD) VIEW=$$view openroad -exit flow/abstract_xtp_slice.tcl \
+	        > $(SLICE_BUILD)/abstract_$$view.log 2>&1 || { tail -20 $(SLICE_BUILD)/abstract_$$view.log; exit 1; }; \
+	done
+	cp $(SLICE_BUILD)/$(SLICE)_ss.lib $(SLICE_BUILD)/$(SLICE).lib
+	$(call top_done,views)
+
+$(TOP_SYNTH): $(TOP_VIEWS)
+	@mkdir -p $(TOP_STAMPS)
+	$(call run_top,1_synth,yosys -c flow/synth.tcl)
+	$(call top_done,synth)
+
+$(TOP_FLOORPLAN): $(TOP_SYNTH)
+	$(call run_top,2_floorplan,openroad -exit flow/floorplan.tcl)
+	$(call top_done,floorplan)
+
+$(TOP_PDN): $(TOP_FLOORPLAN)
+	$(call run_top,3_pdn,openroad -exit flow/pdn.tcl)
+	$(call top_done,pdn)
+
+# bump feed points for sign-off and the IR estimate, from the built grid
+$(TOP_BUMPS): $(TOP_PDN)
+	$(call run_top,3_bumps,openroad -exit flow/bumps_$(TOP).tcl)
+	$(call top_done,bumps)
+
+$(TOP_SCAN): $(TOP_BUMPS)
+	$(call run_top,4_scan,openroad -exit flow/scan.tcl)
+	$(call top_done,scan)
+
+$(TOP_IR): $(TOP_SCAN)
+	$(call run_top,4_ir_estimate,openroad -exit flow/ir_estimate_$(TOP).tcl)
+	$(call top_done,ir)
+
+$(TOP_PLACE): $(TOP_SCAN)
+	$(call run_top,5_place,openroad -exit flow/place_$(TOP).tcl)
+	$(call top_done,place)
+
+$(TOP_REPORT): $(TOP_PLACE)
+	$(call run_top,6_report_func,SIGNOFF_MODE=func openroad -exit flow/report.tcl)
+	$(call run_top,6_report_shift,SIGNOFF_MODE=shift openroad -exit flow/report.tcl)
+	$(call top_done,report)
+
+# the placed top against its floorplan targets, and once against a damaged copy
+top-check: $(TOP_PLACE)
+	DATABASE=$(TOP_BUILD)/5_place.odb openroad -exit tests/check_floorplan_$(TOP).tcl
+	! DATABASE=$(TOP_BUILD)/5_place.odb CASE=tests/cases/$(TOP)_bad_floorplan.tcl \
+	    openroad -exit tests/check_floorplan_$(TOP).tcl > $(TOP_BUILD)/check_bad_case.log 2>&1
+	grep -q "channel of" $(TOP_BUILD)/check_bad_case.log
+	grep -q "pins face east" $(TOP_BUILD)/check_bad_case.log
+	grep -q "hs0_data\[0\] is on the north side" $(TOP_BUILD)/check_bad_case.log
+
+top-early: $(TOP_PLACE)
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.odb

@@ -1,0 +1,18 @@
+# a wider channel after slice 2, a rebuild buffer turned to face east, and a hard stream pin on the north edge
+set slice [$block findInst {slice\[2\].u_slice}]
+lassign [$slice getLocation] x y
+$slice setPlacementStatus PLACED
+$slice setLocation [expr {$x + 6 * [$block getDbUnitsPerMicron]}] $y
+
+set buffer [$block findInst u_rebuild.u_buffer0.u_macro]
+$buffer setPlacementStatus PLACED
+$buffer setOrient MY
+
+set pin [lindex [[$block findBTerm {hs0_data[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create [$block findBTerm {hs0_data[0]}]]
+odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 96}] 100024 [$die yMax]
+$pin setPlacementStatus PLACED
