@@ -1,0 +1,291 @@
+module xtp_top_soft_port (
+    input             clk,
+    input             port_rst_n,
+    input             logic_rst_n,
+    input             scan_en,
+
+    input             sx_llr_valid,
+    output            sx_llr_ready,
+    input  [1023:0]   sx_llr_data,
+    input  [1:0]      sx_llr_group,
+    input             sx_llr_slot,
+    input             sx_llr_mode,
+    input  [6:0]      sx_llr_beat,
+
+    output reg          sx_ext_valid,
+    output reg [1023:0] sx_ext_data,
+    output reg [1:0]    sx_ext_group,
+    output reg          sx_ext_slot,
+    output reg [6:0]    sx_ext_beat,
+
+    // ownership and pass order
+    input             owner_valid,
+    input  [1:0]      owner_group,
+    input             syn_zero,
+    output reg [1:0]  phase,
+    output reg [6:0]  next_beat,
+
+    // slices
+    output            soft_valid,
+    output            soft_extrinsic,
+    output            soft_slot,
+    output            soft_refuse,
+    output            soft_syn_zero,
+    output [1:0]      soft_group,
+    output [6:0]      soft_beat,
+    output [1023:0]   soft_llr,
+    input  [3:0]      slice_soft_ready,
+    input  [1023:0]   slice_ext_data,
+    input  [6:0]      soft_lanes,
+
+    output reg        event_soft_drop,
+    output reg        event_ext_refused
+);
+
+localparam [1:0] PHASE_NONE = 2'd0;
+localparam [1:0] PHASE_SLOT0 = 2'd1;
+localparam [1:0] PHASE_SLOT1 = 2'd2;
+localparam [1:0] PHASE_COMPLETE = 2'd3;
+
+// port registers
+reg          ready_q;
+reg          offered_q;
+reg          ready_seen_q;
+reg [1023:0] port_data_q;
+reg [1:0]    port_group_q;
+reg          port_slot_q;
+reg          port_mode_q;
+reg [6:0]    port_beat_q;
+
+wire port_clk;
+
+xtp_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+);
+
+always @(posedge clk) begin
+    offered_q <= sx_llr_valid;
+end
+
+always @(posedge clk) begin
+    if (!port_rst_n)
+        ready_seen_q <= 1'b0;
+    else
+        ready_seen_q <= ready_q;
+end
+
+always @(posedge port_clk) begin
+    port_data_q <= sx_llr_data;
+    port_group_q <= sx_llr_group;
+    port_slot_q <= sx_llr_slot;
+    port_mode_q <= sx_llr_mode;
+    port_beat_q <= sx_llr_beat;
+end
+
+wire taken = offered_q & ready_seen_q;
+
+// skid buffer
+reg          skid_valid_q;
+reg [1023:0] skid_data_q;
+reg [1:0]    skid_group_q;
+reg          skid_slot_q;
+reg          skid_mode_q;
+reg [6:0]    skid_beat_q;
+
+wire       head_valid = skid_valid_q | taken;
+wire [1:0] head_group = skid_valid_q ? skid_group_q : port_group_q;
+wire       head_slot = skid_valid_q ? skid_slot_q : port_slot_q;
+wire       head_mode = skid_valid_q ? skid_mode_q : port_mode_q;
+wire [6:0] head_beat = skid_valid_q ? skid_beat_q : port_beat_q;
+
+// ownership and pass order
+wire head_update = ~head_mode;
+wire owner_match = owner_valid & (head_group == owner_group);
+wire at_next = head_beat == next_beat;
+wire pass_running = (phase == PHASE_SLOT0) | ((phase == PHASE_SLOT1) & (next_beat != 7'd0));
+wire round_start = ~head_slot & (head_beat == 7'd0) & ~pass_running;
+wire in_order = round_start
+              | ((phase == PHASE_SLOT0) & ~head_slot & at_next)
+              | ((phase == PHASE_SLOT1) & head_slot & at_next);
+wire drop = head_update & ~(owner_match & in_order);
+wire refuse = ~head_update & ~(owner_match & (phase == PHASE_COMPLETE));
+
+wire slices_ready = &slice_soft_ready;
+wire forward = head_valid & ~drop & slices_ready;
+wire consume = head_valid & (drop | slices_ready);
+wire forward_update = forward & head_update;
+
+assign soft_valid = forward;
+assign soft_extrinsic = head_mode;
+assign soft_slot = head_slot;
+assign soft_refuse = refuse;
+assign soft_syn_zero = syn_zero;
+assign soft_group = head_group;
+assign soft_beat = head_beat;
+
+always @(posedge clk) begin
+    if (!logic_rst_n | ~owner_valid) begin
+        phase <= PHASE_NONE;
+        next_beat <= 7'd0;
+    end else if (forward_update & round_start) begin
+        phase <= PHASE_SLOT0;
+        next_beat <= 7'd1;
+    end else if (forward_update) begin
+        phase <= (next_beat == 7'd127) ? phase + 2'd1 : phase;
+        next_beat <= next_beat + 7'd1;
+    end
+end
+
+// the slices take an update beat every U cycles (U = 128 / SOFT_LANES), and
+// this copy of their spacing lets ready be decided a cycle ahead
+reg  [1:0] spacing_q;
+wire [1:0] spacing_load = (soft_lanes > 7'd32) ? 2'd1 : 2'd3;
+wire [1:0] spacing_next = forward_update ? spacing_load : spacing_q - {1'b0, spacing_q != 2'd0};
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        spacing_q <= 2'd0;
+    else
+        spacing_q <= spacing_next;
+end
+
+wire skid_load = taken & (skid_valid_q ? consume : ~consume);
+wire skid_next = skid_valid_q ? (~consume | taken) : (taken & ~consume);
+wire skid_next_update = skid_load ? ~port_mode_q : ~skid_mode_q;
+
+(* keep *)
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        skid_valid_q <= 1'b0;
+    else
+        skid_valid_q <= skid_next;
+end
+
+wire skid_clk;
+
+xtp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+);
+
+always @(posedge skid_clk) begin
+    skid_data_q <= port_data_q;
+    skid_group_q <= port_group_q;
+    skid_slot_q <= port_slot_q;
+    skid_mode_q <= port_mode_q;
+    skid_beat_q <= port_beat_q;
+end
+
+// the llr select is skid_valid_q again, in copies of 64 bits each, four per
+// slice, while skid_valid_q itself serves only the control. keep holds all of
+// them apart in synthesis, which would otherwise merge them back into one
+// register driving 1,024 multiplexers.
+genvar copy;
+generate
+    for (copy = 0; copy < 16; copy = copy + 1) begin : llr_select
+        reg skid_select_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+            if (!logic_rst_n)
+                skid_select_q <= 1'b0;
+            else
+                skid_select_q <= skid_next;
+        end
+
+        assign soft_llr[64*copy +: 64] = skid_select_q ? skid_data_q[64*copy +: 64] : port_data_q[64*copy +: 64];
+    end
+endgenerate
+
+// ready stays low a cycle longer than the logic reset, because the slices
+// may take their reset a cycle later than the top
+reg awake_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        awake_q <= 1'b0;
+    else
+        awake_q <= 1'b1;
+end
+
+// ready looks two edges ahead, since a beat that may arrive at this edge and
+// the one ready admits next must both find room under the slices' spacing
+wire slices_ready_next = spacing_next == 2'd0;
+wire slices_ready_after = spacing_next == 2'd1;
+wire room_next = skid_next ? (slices_ready_next ? (~ready_q | ~skid_next_update) : slices_ready_after)
+                           : (slices_ready_next | ~ready_q | slices_ready_after);
+
+// an update leaving while the port register holds an update means that an
+// update pass is running. one idle edge then keeps the skid empty at the end
+// of the pass, so an extrinsic pass that follows at once is taken without a gap.
+wire pass_pace = forward_update & taken & ~port_mode_q;
+
+always @(posedge clk) begin
+    if (!port_rst_n)
+        ready_q <= 1'b0;
+    else
+        ready_q <= awake_q & room_next & ~pass_pace;
+end
+
+assign sx_llr_ready = ready_q;
+
+// extrinsic tags, aligned with the slices' results
+reg [3:0]  tag_valid_q;
+reg [7:0]  tag_group_q;
+reg [3:0]  tag_slot_q;
+reg [27:0] tag_beat_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        tag_valid_q <= 4'd0;
+    else
+        tag_valid_q <= {tag_valid_q[2:0], forward & head_mode};
+end
+
+always @(posedge clk) begin
+    tag_group_q <= {tag_group_q[5:0], head_group};
+    tag_slot_q <= {tag_slot_q[2:0], head_slot};
+    tag_beat_q <= {tag_beat_q[20:0], head_beat};
+end
+
+// output registers
+always @(posedge clk) begin
+    if (!port_rst_n)
+        sx_ext_valid <= 1'b0;
+    else
+        sx_ext_valid <= tag_valid_q[3];
+end
+
+wire ext_clk;
+
+xtp_clock_gate u_ext_gate (
+    .clk         (clk),
+    .enable      (tag_valid_q[3]),
+    .test_enable (scan_en),
+    .gated_clk   (ext_clk)
+);
+
+always @(posedge ext_clk) begin
+    sx_ext_data <= slice_ext_data;
+    sx_ext_group <= tag_group_q[7:6];
+    sx_ext_slot <= tag_slot_q[3];
+    sx_ext_beat <= tag_beat_q[27:21];
+end
+
+// events
+always @(posedge clk) begin
+    if (!logic_rst_n) begin
+        event_soft_drop <= 1'b0;
+        event_ext_refused <= 1'b0;
+    end else begin
+        event_soft_drop <= head_valid & drop;
+        event_ext_refused <= forward & refuse;
+    end
+end
+
+endmodule
