@@ -80,5 +80,45 @@ slice-early: $(SLICE_PLACE)
 
 -include flow/top.mk
 
+# constraints that match nothing, unconstrained endpoints, macros and supplies of the placed
+# slice in both modes, and once on a damaged copy
+UNMATCHED := STA-[0-9]+\] (port|pin|cell|net|clock|instance)s? '.*' not found
+
+.PHONY: slice-design-check
+slice-design-check: $(SLICE_PLACE)
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode $(SLICE_RUN) openroad -exit flow/check_design.tcl > $(SLICE_BUILD)/check_design_$$mode.log 2>&1 \
+	        || { grep -v '^FAIL .*:   ' $(SLICE_BUILD)/check_design_$$mode.log | tail -20; exit 1; }; \
+	    if grep -E "$(UNMATCHED)" $(SLICE_BUILD)/check_design_$$mode.log; then exit 1; fi; \
+	done
+	! SIGNOFF_MODE=func CASE=tests/cases/xtp_slice_bad_design.tcl $(SLICE_RUN) openroad -exit flow/check_design.tcl \
+	    > $(SLICE_BUILD)/check_design_bad.log 2>&1
+	grep -Eq "$(UNMATCHED)" $(SLICE_BUILD)/check_design_bad.log
+	grep -q "unconstrained endpoints" $(SLICE_BUILD)/check_design_bad.log
+	grep -q "overlaps" $(SLICE_BUILD)/check_design_bad.log
+	grep -q "is not on a POWER net" $(SLICE_BUILD)/check_design_bad.log
+
+# function: the top-level bench on the RTL, with mutants, and the slice where it stands in it
+FUNCTION := build/function
+.PHONY: top-function slice-function unit docs
+top-function:
+	signoff run signoff/xtp_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(FUNCTION)/xtp_top
+slice-function:
+	signoff run signoff/xtp_slice.toml -j $(NUM_THREADS) --only lock,design,bench --out $(FUNCTION)/xtp_slice
+
+# the slice's own unit bench at both lane counts
+unit:
+	bash tests/unit/run.sh build/unit
+
+# the documents render without a message
+docs:
+	bash tests/docs.sh build/docs
+
+# the synthesized top against its constraints before placement
+.PHONY: top-early-synth
+top-early-synth: $(TOP_SYNTH)
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/1_synth.v --out build/signoff/$(TOP).early-synth
+
 .PHONY: ci
-ci: slice-check slice-early
+ci:
+	bash tests/ci.sh docs unit top-function slice-function slice-check slice-design-check slice-early top-early-synth

@@ -39,8 +39,8 @@ Findings of the plan's review
      - Each figure counts from the first accepted beat of a sector or pass to
        its last, both included. sx_llr_ready falls only while the skid buffer
        is full, and a beat that follows an update beat waits only U cycles.
-     - +test=workload prints the figures. A run of update and extrinsic
-       passes back to back in both orders is to be added.
+     - +test=workload prints the figures, and +test=soft runs update and
+       extrinsic passes back to back in both orders and checks each span.
    * - 3
      - The zero check of a clean group read the syndrome through the rebuild
        reader at one word every two cycles. Groups of one data sector and
@@ -49,8 +49,8 @@ Findings of the plan's review
      - medium
      - The slices flag nonzero written words, and the tracker keeps a
        nonzero-word map per slot, so the zero check needs no read pass.
-     - To be added, with two-member clean groups back to back at full rate
-       and one group made inconsistent.
+     - +test=hard, with eight two-member clean groups back to back at full
+       rate and one group made inconsistent.
    * - 4
      - A recovered sector's read-modify-writes met an update pass of soft
        slot 0 in flight, or the rebuild reader, on the group's syndrome read
@@ -61,8 +61,8 @@ Findings of the plan's review
        slices. A rebuild starts only after the last write of every sector of
        the group. Sectors that arrive after the rebuild read has started are
        dropped and counted.
-     - To be added, with a recovery during a slot-0 pass and a recovery of
-       the second member during a rebuild.
+     - +test=recover, with a recovery during a slot-0 pass and a recovery of
+       the second member during a rebuild read.
    * - 5
      - In a two-member group with both members failed, the slot-0 update pass
        read syndrome words that had never been written since the group
@@ -71,8 +71,8 @@ Findings of the plan's review
      - Every syndrome read, by a command, a slot-0 update or the rebuild,
        takes the written-word map, and a word not written since the group
        opened counts as zero.
-     - To be added, with such a group opened in a slot that held another
-       syndrome and right after reset.
+     - +test=soft, with such a group right after reset and again in a slot
+       that held another syndrome.
    * - 6
      - Nothing released the soft state. A group whose exchange never
        converged, or a failure declared twice, kept it for ever. Another
@@ -84,9 +84,9 @@ Findings of the plan's review
        write of CLOSE releases it too. Update beats of a group that does not
        own the state are dropped and counted. Every extrinsic request returns
        exactly one beat, with zeros when it is refused.
-     - To be added, with two groups in soft exchange at once, an extrinsic
-       pass of a group that does not own the state, a failure declared twice
-       and a close.
+     - +test=soft, with two groups waiting for the soft state, update and
+       extrinsic passes of a group that does not own it, a failure declared
+       twice and the owner closed through the register port.
    * - 7
      - With both failed members recovered, the rebuild started at the first
        recovery read a syndrome that the second recovery then cleared. The
@@ -96,8 +96,8 @@ Findings of the plan's review
        the last write. With both members recovered it takes the zero check
        and nothing is rebuilt. The all-zero codeword is stated as a limit of
        the CRC.
-     - To be added, with both members recovered close together. The
-       rebuilt-sector port must stay idle.
+     - +test=recover, with both members recovered together and five beats
+       apart. The rebuilt-sector port stays idle.
    * - 8
      - A transfer completed at the edge at which a reset began. A registered
        ready was still high when rst_n fell, so the sender moved on while the
@@ -109,9 +109,10 @@ Findings of the plan's review
        that edge is discarded with everything in flight, and no transfer
        follows it. This replaces the asynchronous gate first planned, as
        case 6 below explains.
-     - To be added, with rst_n and prst_n each alone, asserted in the middle
-       of traffic on every port, and an access in the first cycle after each
-       reset ends.
+     - +test=core_reset and +test=port_reset, with rst_n and prst_n each
+       alone, asserted in the middle of traffic on every port, and an access
+       in the first cycle after each reset ends. Every run checks that
+       ready, valid and acknowledge change only just after a clock edge.
    * - 9
      - The top's share of the IR drop did not hold over the slice row. The
        26 mW of macros in each slice give about 1.8 W/mm2 before the logic,
@@ -123,8 +124,9 @@ Findings of the plan's review
        the slice row, and the drop is estimated on the floorplan before
        placement.
      - +test=workload gives the activity for the IR check at both levels.
-       The floorplan estimate and the per-rail report at 1.25 times virus
-       power are to be added.
+       The top's floorplan estimate with the bump sources is the make target
+       top-ir. Sign-off ir and the per-rail report at 1.25 times virus power
+       come with the routed levels.
    * - 10
      - The cell settings of the sign-off, twice the estimates, were read by
        its size check as the planned sizes, so the check allowed three times
@@ -133,8 +135,8 @@ Findings of the plan's review
      - The size ratio is 1.0 at both levels, so 38,000 and 32,000 are the
        synthesis ceilings. The counts as placed are held to 19,000 and 16,000
        by the project's own count and by the outline.
-     - To be added, with the cell counts at first synthesis and as placed for
-       each level in the run records.
+     - The cell counts at first synthesis and as placed for each level, in
+       the run records.
    * - 11
      - The slice's central channel, 13.5 by 93.6 um, could not hold the soft
        port registers, the hold buffers of the 1,056 inputs of the 64x256
@@ -143,8 +145,8 @@ Findings of the plan's review
      - The soft input and output registers lie in a band about 10 um deep
        along the slice's north edge. The channel keeps the hold buffers and
        the lanes under a density limit.
-     - To be added, with the slice's placement density and global-route
-       congestion as pictures.
+     - The slice's placement picture and global-route congestion, in the
+       run records.
    * - 12
      - A failed sector declared by a single beat put paired streams one word
        apart, so the partner stream lost a cycle at every declaration and
@@ -160,7 +162,8 @@ Findings of the plan's review
        stream waited 127 cycles.
      - medium
      - The stream behind is found by counting modulo 128.
-     - To be added, with the streams offset across the end of a sector.
+     - +test=hard, with the streams offset by two and three beats across the
+       end of a sector, in both orders.
 
 
 Cases of a second review
@@ -187,7 +190,8 @@ for the plan, and each was settled as given below.
      - A group is complete only when no stream is in the middle of a sector
        naming its slot and its last write has landed. The decision on a
        sector is made at beat 0 and kept through beat 127.
-     - To be added
+     - +test=recover, with a recovery paused at beat 40 while the other
+       member is sent whole.
    * - 2
      - A decoder that keeps iterating sends its current LLRs in extrinsic
        mode. Where a sign has changed since its update pass, its own sign no
@@ -197,7 +201,8 @@ for the plan, and each was settled as given below.
        slot 1, then extrinsic requests. An extrinsic request carries the LLRs
        of the same soft slot's latest update pass. The block does not check
        this rule.
-     - To be added
+     - +test=soft, with a position built by hand: replayed LLRs give the
+       right values, and changed LLRs follow the stated formula.
    * - 3
      - The decoder array abandons an update pass once a decoder has converged.
        The recovered sector waits for the rest of the pass, which never comes,
@@ -205,7 +210,8 @@ for the plan, and each was settled as given below.
      - The recovered sector's beat 0 ends the exchange and releases the soft
        state. Its commands wait only until no slot-0 update beat of the group
        is in the slices, and the rest of the pass is dropped and counted.
-     - To be added
+     - +test=recover, with an update pass abandoned at a recovered sector's
+       beat 0.
    * - 4
      - No port or register gave the members of a group, so a short group
        never completed. With no rule for opening a slot, the beats of a
@@ -214,7 +220,8 @@ for the plan, and each was settled as given below.
      - Each slot has a member mask, copied from MEMBERSg when the slot opens.
        Only a beat 0 opens a slot, and after a close the rest of a sector in
        progress is dropped and counted.
-     - To be added
+     - +test=groups, with a group of five data sectors and parity, and a
+       close while hs0 is at beat 50 of member 3.
    * - 5
      - prst_n falls after the register file has performed a close but before
        reg_ack reaches the requester, who keeps reg_req high. After the reset
@@ -223,7 +230,8 @@ for the plan, and each was settled as given below.
      - After prst_n, the front end serves reg_req only once it has sampled it
        low since the reset took effect. The requester drops an
        unacknowledged request and reads the state before it retries.
-     - To be added
+     - +test=port_reset, with reg_req held through prst_n after a close has
+       landed and the slot reopened by a new group.
    * - 6
      - The asynchronous gate on ready, valid and acknowledge changed them at
        any time after rst_n fell, inside the neighbours' setup window. Static
@@ -231,4 +239,5 @@ for the plan, and each was settled as given below.
      - Each reset is synchronized for assertion as well. The handshake output
        registers are cleared at the edge at which the reset takes effect, and
        the rest of the domain one cycle later.
-     - To be added
+     - +test=core_reset, with rst_n asserted 400 ps before an edge with every
+       port busy, and the handshake edge check of every run.

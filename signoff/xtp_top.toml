@@ -22,3 +22,9 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/xtp_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# the hardened slice, by its views from the placed slice
+[[macro]]
+name = "xtp_slice"
+lef = "build/xtp_slice/xtp_slice.lef"
+lib = { slow = "build/xtp_slice/xtp_slice_ss.lib", fast = "build/xtp_slice/xtp_slice_ff.lib" }
