@@ -19,7 +19,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/xtp_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128"],
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128", "xtp_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/settings/xtp_top.tcl", "sdc": ["constraints/xtp_top.sdc"]},
   "goal": {"figure": "bench_hard_sector_cycles", "claimed": null},
