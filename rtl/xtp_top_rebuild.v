@@ -8,14 +8,13 @@ module xtp_top_rebuild (
     input  [1:0]   start_group,
     input  [127:0] start_written,
     output         start_ready,
-    output         read_busy,
     output [1:0]   read_group,
     output         read_done,
 
     output         slice_rd_valid,
     output [1:0]   slice_rd_group,
     output [6:0]   slice_rd_word,
-    input          slice_rd_data_valid,
+    input  [1:0]   slice_rd_data_valid,
     input  [255:0] slice_rd_data,
 
     output         sector_checked,
@@ -80,18 +79,12 @@ reg          slice_rd_valid_q;
 reg  [6:0]   slice_rd_word_q;
 reg          read_done_q;
 
-wire fill_half_free = ~checked_q[fill_half_q] | (drain_half_q == fill_half_q);
-
-assign start_ready = logic_rst_n & ~reader_busy_q & fill_half_free;
+// a read starts only into a drained half, so once started it never waits for
+// the drain and the tracker may take the start as the start of the read
+assign start_ready = logic_rst_n & ~reader_busy_q & ~checked_q[fill_half_q];
 
 wire start_take = start_valid & start_ready;
-
-// the fill of a half may overlap the drain of the sector it still holds,
-// so a word is read only once the drain has read both buffer words it replaces
-wire fill_blocked = checked_q[fill_half_q]
-                  & ((drain_half_q != fill_half_q) | (drain_word_q[7:1] <= issue_word_q));
-
-wire issue = reader_busy_q & ~reader_gap_q & ~fill_blocked;
+wire issue = reader_busy_q & ~reader_gap_q;
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -120,7 +113,10 @@ always @(posedge clk) begin
     slice_rd_word_q <= issue_word_q;
     if (start_take) begin
         read_group_q <= start_group;
-        fill_group_q[2*fill_half_q +: 2] <= start_group;
+        if (fill_half_q)
+            fill_group_q[3:2] <= start_group;
+        else
+            fill_group_q[1:0] <= start_group;
     end
 end
 
@@ -146,6 +142,9 @@ reg  [3:0] mask_bits_q;
 reg  [1:0] mask_write_q;
 reg  [1:0] mask_read_q;
 
+wire       returned = slice_rd_data_valid[0];
+wire [1:0] mask_read_next = mask_read_q + {1'b0, returned};
+
 always @(posedge clk) begin
     if (!logic_rst_n) begin
         mask_write_q <= 2'd0;
@@ -153,8 +152,7 @@ always @(posedge clk) begin
     end else begin
         if (issue)
             mask_write_q <= mask_write_q + 2'd1;
-        if (slice_rd_data_valid)
-            mask_read_q <= mask_read_q + 2'd1;
+        mask_read_q <= mask_read_next;
     end
 end
 
@@ -163,9 +161,9 @@ always @(posedge clk) begin
         mask_bits_q[mask_write_q] <= written_q[0];
 end
 
-wire word_written = mask_bits_q[mask_read_q];
+// written bit of the next word to return, the one just issued when none waits
+wire next_written = (issue & (mask_write_q == mask_read_next)) ? written_q[0] : mask_bits_q[mask_read_next];
 
-assign read_busy = reader_busy_q | read_done_q;
 assign read_group = read_group_q;
 assign read_done = read_done_q;
 assign slice_rd_valid = slice_rd_valid_q;
@@ -183,29 +181,45 @@ reg          write_half_q;
 reg          write_low_q;
 reg          write_high_q;
 
-wire [255:0] masked_data = slice_rd_data & {256{word_written}};
+// the written bit is registered once per slice, and each slice's data takes its
+// own copy and its own valid. keep holds the copies apart in synthesis, which
+// would otherwise merge them into one register driving 256 gates.
+wire [255:0] masked_data;
+
+genvar copy;
+generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : data_mask
+        reg word_written_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+            word_written_q <= next_written;
+        end
+
+        assign masked_data[64*copy +: 64] = slice_rd_data[64*copy +: 64] & {64{word_written_q}};
+    end
+endgenerate
+
 wire         read_low_clk;
 wire         read_high_clk;
 
 xtp_clock_gate u_read_low_gate (
     .clk         (clk),
-    .enable      (slice_rd_data_valid | write_low_q),
+    .enable      (returned | write_low_q),
     .test_enable (scan_en),
     .gated_clk   (read_low_clk)
 );
 
 xtp_clock_gate u_read_high_gate (
     .clk         (clk),
-    .enable      (slice_rd_data_valid),
+    .enable      (returned),
     .test_enable (scan_en),
     .gated_clk   (read_high_clk)
 );
 
 always @(posedge read_low_clk) begin
-    if (slice_rd_data_valid)
-        read_low_q <= masked_data[127:0];
-    else
-        read_low_q <= read_high_q;
+    read_low_q[63:0] <= slice_rd_data_valid[0] ? masked_data[63:0] : read_high_q[63:0];
+    read_low_q[127:64] <= slice_rd_data_valid[1] ? masked_data[127:64] : read_high_q[127:64];
 end
 
 always @(posedge read_high_clk) begin
@@ -221,9 +235,9 @@ always @(posedge clk) begin
         write_low_q <= 1'b0;
         write_high_q <= 1'b0;
     end else begin
-        write_low_q <= slice_rd_data_valid;
+        write_low_q <= returned;
         write_high_q <= write_low_q;
-        if (slice_rd_data_valid) begin
+        if (returned) begin
             return_word_q <= return_word_q + 7'd1;
             if (return_word_q == 7'd127)
                 return_half_q <= ~return_half_q;
@@ -278,7 +292,6 @@ assign sector_crc_ok = sector_crc_ok_q;
 
 // drain reads, paced by the words already held past the macros
 reg          issued_q;
-reg          issue_macro_q;
 reg  [3:0]   issue_tag_q;
 reg  [1:0]   fifo_count_q;
 reg          fifo_read_q;
@@ -314,12 +327,14 @@ end
 always @(posedge clk) begin
     if (crc_done_q) begin
         crc_ok_q[crc_half_q] <= crc_zero;
-        sector_group_q[2*crc_half_q +: 2] <= fill_group_q[2*crc_half_q +: 2];
+        if (crc_half_q)
+            sector_group_q[3:2] <= fill_group_q[3:2];
+        else
+            sector_group_q[1:0] <= fill_group_q[1:0];
     end
 end
 
 always @(posedge clk) begin
-    issue_macro_q <= drain_word_q[0];
     issue_tag_q <= {crc_ok_q[drain_half_q], drain_word_q == 8'd255, sector_group_q[2*drain_half_q +: 2]};
 end
 
@@ -350,12 +365,28 @@ xtp_sram_256x128 u_buffer1 (
 );
 
 // read data lasts one cycle because the fill may write that macro in the
-// next, so every word read goes to the output register or the skid
-wire [131:0] arrive_word = {issue_tag_q, issue_macro_q ? macro1_data : macro0_data};
+// next, so every word read goes to the output register or the skid. the
+// macro select is one kept register per 64 bits.
+wire [127:0] arrive_data;
+
+generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : arrive_select
+        reg issue_macro_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+            issue_macro_q <= drain_word_q[0];
+        end
+
+        assign arrive_data[64*copy +: 64] = issue_macro_q ? macro1_data[64*copy +: 64] : macro0_data[64*copy +: 64];
+    end
+endgenerate
+
+wire [131:0] arrive_word = {issue_tag_q, arrive_data};
 
 reg  [131:0] fifo0_q;
 reg  [131:0] fifo1_q;
-reg  [131:0] out_q;
+reg  [3:0]   out_tag_q;
 
 wire fifo0_clk;
 wire fifo1_clk;
@@ -389,8 +420,8 @@ wire out_load = out_free & (issued_q | ~fifo_empty);
 wire fifo_pop = out_free & ~fifo_empty;
 wire fifo_push = issued_q & ~(out_free & fifo_empty);
 
-wire [131:0] fifo_head = fifo_read_q ? fifo1_q : fifo0_q;
-wire [131:0] out_next = fifo_empty ? arrive_word : fifo_head;
+wire [1:0] fifo_count_next = fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
+wire       fifo_read_next = fifo_read_q ^ fifo_pop;
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -398,34 +429,59 @@ always @(posedge clk) begin
         fifo_read_q <= 1'b0;
         fifo_write_q <= 1'b0;
     end else begin
-        fifo_count_q <= fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
-        if (fifo_pop)
-            fifo_read_q <= ~fifo_read_q;
+        fifo_count_q <= fifo_count_next;
+        fifo_read_q <= fifo_read_next;
         if (fifo_push)
             fifo_write_q <= ~fifo_write_q;
     end
 end
 
-always @(posedge clk) begin
-    if (out_load)
-        out_q[127:0] <= out_next[127:0];
-end
+// output data, with the skid's read pointer and empty flag again as one kept
+// register pair per 64 bits
+generate
+    for (copy = 0; copy < 2; copy = copy + 1) begin : out_select
+        reg        read_select_q;
+        reg        empty_select_q;
+        reg [63:0] data_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+            if (!logic_rst_n) begin
+                read_select_q <= 1'b0;
+                empty_select_q <= 1'b1;
+            end else begin
+                read_select_q <= fifo_read_next;
+                empty_select_q <= fifo_count_next == 2'd0;
+            end
+        end
+
+        wire [63:0] head_data = read_select_q ? fifo1_q[64*copy +: 64] : fifo0_q[64*copy +: 64];
+
+        always @(posedge clk) begin
+            if (out_free & (issued_q | ~empty_select_q))
+                data_q <= empty_select_q ? arrive_data[64*copy +: 64] : head_data;
+        end
+
+        assign rb_data[64*copy +: 64] = data_q;
+    end
+endgenerate
+
+wire [3:0] head_tag = fifo_read_q ? fifo1_q[131:128] : fifo0_q[131:128];
 
 always @(posedge clk) begin
     if (!port_rst_n) begin
         out_valid_q <= 1'b0;
-        out_q[131:128] <= 4'd0;
+        out_tag_q <= 4'd0;
     end else if (out_free) begin
         out_valid_q <= issued_q | ~fifo_empty;
         if (out_load)
-            out_q[131:128] <= out_next[131:128];
+            out_tag_q <= fifo_empty ? issue_tag_q : head_tag;
     end
 end
 
 assign rb_valid = out_valid_q;
-assign rb_data = out_q[127:0];
-assign rb_group = out_q[129:128];
-assign rb_last = out_q[130];
-assign rb_crc_ok = out_q[131];
+assign rb_group = out_tag_q[1:0];
+assign rb_last = out_tag_q[2];
+assign rb_crc_ok = out_tag_q[3];
 
 endmodule

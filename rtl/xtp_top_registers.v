@@ -82,6 +82,9 @@ always @(posedge clk) begin
     end
 end
 
+// no register is wider than nine bits
+wire [22:0] unused_wdata = request_wdata[31:9];
+
 wire do_write = access_q & access_write_q;
 
 // register file
