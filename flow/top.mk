@@ -45,7 +45,7 @@ $(TOP_BUILD)/bumps.toml: $(TOP_BUMPS) ;
 # Synthesis reads the slow view under the block's plain name.
 $(TOP_VIEWS): $(SLICE_PLACE)
 	@mkdir -p $(TOP_STAMPS)
-	for view in lef ss ff; do \
+	for view in lef ss tt ff; do \
 	    SLICE_DB=$(SLICE_BUILD)/5_place.odb VIEWS=$(SLICE_BUILD) VIEW=$$view openroad -exit flow/abstract_xtp_slice.tcl \
 	        > $(SLICE_BUILD)/abstract_$$view.log 2>&1 || { tail -20 $(SLICE_BUILD)/abstract_$$view.log; exit 1; }; \
 	done

@@ -27,4 +27,4 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "xtp_slice"
 lef = "build/xtp_slice/xtp_slice.lef"
-lib = { slow = "build/xtp_slice/xtp_slice_ss.lib", fast = "build/xtp_slice/xtp_slice_ff.lib" }
+lib = { slow = "build/xtp_slice/xtp_slice_ss.lib", typical = "build/xtp_slice/xtp_slice_tt.lib", fast = "build/xtp_slice/xtp_slice_ff.lib" }

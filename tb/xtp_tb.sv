@@ -1,7 +1,7 @@
 module xtp_tb;
   import xtp_model_pkg::*;
 
-  localparam int SCAN_PORTS = 56;
+  localparam int SCAN_PORTS = 60;
   localparam int LAG = 8;
   localparam int WINDOW = 6;
 

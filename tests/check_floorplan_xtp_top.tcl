@@ -57,7 +57,7 @@ set row_y [[lindex $slices 0] getLocation]
 for {set index 0} {$index < [llength $slices]} {incr index} {
     set inst [lindex $slices $index]
     expect {[lindex [$inst getLocation] 1] == [lindex $row_y 1]} {[$inst getName] is out of the row}
-    expect {[string map {\\ {}} [$inst getName]] eq "slice\[$index\].u_slice"} {[$inst getName] stands at place $index of the row}
+    expect {[string map {\\ {}} [$inst getName]] eq "u_slice$index"} {[$inst getName] stands at place $index of the row}
     if {$index > 0} {
         set channel [um [expr {[[$inst getBBox] xMin] - [[[lindex $slices [expr {$index - 1}]] getBBox] xMax]}]]
         expect {$channel > 0 && $channel <= 12.0} {channel of $channel um before [$inst getName]}

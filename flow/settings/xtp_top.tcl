@@ -31,7 +31,7 @@ set bump_offset_um 25.0
 set supply_v 0.7
 
 # scan
-set scan_chains 16
+set scan_chains 20
 set scan_first_bit 40
 set scan_max_length 400
 set scan_in_port scan_in

@@ -1,5 +1,5 @@
 # a wider channel after slice 2, a rebuild buffer turned to face east, and a hard stream pin on the north edge
-set slice [$block findInst {slice\[2\].u_slice}]
+set slice [$block findInst u_slice2]
 lassign [$slice getLocation] x y
 $slice setPlacementStatus PLACED
 $slice setLocation [expr {$x + 6 * [$block getDbUnitsPerMicron]}] $y
