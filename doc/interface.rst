@@ -90,15 +90,15 @@ clock.
      - 40%
      - 1 in shift mode, 0 in func.
    * - scan_in
-     - 56
+     - 60
      - in
      - south
      - chain
      - 40%
-     - Chain inputs. Bit 10s+c is chain c of slice s, bits 40 to 55 are the
+     - Chain inputs. Bit 10s+c is chain c of slice s, bits 40 to 59 are the
        top's chains.
    * - scan_out
-     - 56
+     - 60
      - out
      - south
      - chain

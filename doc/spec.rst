@@ -175,8 +175,12 @@ Hierarchy
 xtp_slice is hardened once and placed four times. SOFT_LANES is a parameter of
 xtp_slice set by its default, and the top instantiates the slices without
 overrides. SOFT_LANES is 64 or 32, the two values in the accepted range for
-which U is a whole number of cycles. The value chosen is set after the first
-synthesis. Every input and output of the slice is registered inside the slice.
+which U is a whole number of cycles. SOFT_LANES is 64. At the first synthesis
+the slice mapped to 10,106 cells at 64 lanes, and a synthesis of the slice
+alone gave about 200 cells fewer at 32 lanes, since 32 lanes add the muxes
+that pick each half of a beat. 64 is therefore the value in the range that
+comes nearest 19,000 cells as placed. Every input and output of the slice is
+registered inside the slice.
 
 
 Units and pipelines
@@ -522,10 +526,12 @@ of two 256x128 buffers, while the CRC runs over 128 bits a cycle.
 
 When a buffer is filled and its CRC is known, the REBUILT event is counted, and
 the CRC_FAIL event as well if the CRC is not zero. The buffer then drains at one
-word a cycle on the rebuilt-sector port while the other buffer fills, so a
-stream of rebuilds keeps rb_valid high. The read of the next group starts only
-when a buffer is free, so rb_ready held low stalls the rebuild unit and leaves
-waiting slots in REBUILD. With a buffer free, the first word of a rebuilt
+word a cycle on the rebuilt-sector port while the other buffer fills. The read
+of the next group starts only when the buffer that it fills has drained
+completely, so a read that has started never waits, and rb_ready held low
+stalls the rebuild unit and leaves waiting slots in REBUILD. In a stream of
+rebuilds the fill and the drain run at the same rate, and rb_valid can fall for
+a few cycles between sectors. With a buffer free, the first word of a rebuilt
 sector follows the last write of the sector that completed the group by the
 256 cycles of the read and a few cycles of pipeline.
 
@@ -860,8 +866,10 @@ Sizes and margins
        soft_sector_cycles and soft_lanes is 16,384, which 255 x 64 = 16,320
        and 511 x 32 = 16,352 both meet.
    * - scan
-     - A slice's 10 chains hold up to 4,000 flops and the top's 16 chains up
-       to 6,400.
+     - A slice's 10 chains hold up to 4,000 flops for its 1,733. The top's
+       6,392 flops need 17 chains of at most 400, one of them for the 55
+       flops of pclk, and the top has 20 chain ports (scan_in and scan_out
+       bits 40 to 59) beside the slices' 40.
 
 The following figures are set after the first synthesis: the value of
 SOFT_LANES, the cell count of each level, and the final outlines of the slice

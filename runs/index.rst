@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each row is a run that reached the stage named, at NUM_THREADS = 8. Timing is
+at the SS corner in func mode with ideal clocks and placement parasitics until
+the clock tree is built; hold is the worse of SS and FF. Overflow is the
+global-route overflow after two iterations at the report stage. No run has
+been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - slice-place-stacked-pairs
+     - xtp_slice
+     - placement
+     - +101.6
+     - 0
+     - -9.5
+     - 16,443
+     - not routed
+     - 1,551
+     - slice-place-stacked-pairs.rst
+   * - slice-place
+     - xtp_slice
+     - placement
+     - +151.5
+     - 0
+     - -8.7
+     - 757
+     - not routed
+     - 1,548
+     - slice-place.rst
