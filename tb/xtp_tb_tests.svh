@@ -145,6 +145,8 @@
       // per-macro forwarding
       forwarding_case(0, 0, 1, 10000);
       forwarding_case(1, 2, 3, 20000);
+      forwarding_case(0, 1, 3, 50000);
+      forwarding_case(1, 3, 0, 60000);
       check_registers();
 
       // offset across a sector boundary
@@ -179,6 +181,41 @@
       queue_sector(1, 2, 1, 1, new_plain());
       settle();
       wait_rebuilds();
+      check_registers();
+
+      // rebuild with no word written since open, after one with every word
+      reg_write(REG_MEMBERS2, 32'h001);
+      queue_sector(0, 2, 0, 1, new_plain());
+      settle();
+      wait_rebuilds();
+      reg_write(REG_MEMBERS2, 32'h003);
+      ga = make_group(2);
+      queue_pairs(2, ga, 9'b000000010);
+      settle();
+      wait_rebuilds();
+      check_registers();
+
+      nonzero_map_sweep();
+    endtask
+
+    // every bit of every slot's nonzero-word map, each in a group whose only
+    // nonzero word lies in one slice
+    task nonzero_map_sweep();
+      for (int g = 0; g < 4; g++)
+        reg_write(REG_MEMBERS0 + 8'(g), 32'h001);
+      for (int w = 0; w < WORDS; w++) begin
+        for (int g = 0; g < 4; g++) begin
+          sector s;
+          int part;
+          s = new();
+          s.clear();
+          part = (w + g) % 4;
+          s.word[w][64 * part +: 64] = {$urandom, $urandom} | 64'h1;
+          queue_sector(g % 2, g, 0, 0, s);
+        end
+      end
+      wait_hard_idle(2 * WORDS * WORDS + 1000);
+      settle();
       check_registers();
     endtask
 
@@ -337,6 +374,20 @@
 
     // recovered sectors
 
+    task recovering_duplicate(int g, int n);
+      group_data gd;
+      reg_write(REG_MEMBERS0 + 8'(g), 32'h007);
+      gd = make_group(3);
+      queue_sector(n, g, 0, 0, gd.member[0]);
+      queue_sector(n, g, 2, 1, gd.member[2]);
+      queue_sector(1 - n, g, 1, 1, gd.member[1]);
+      settle();
+      queue_sector(n, g, 1, 0, gd.member[1], 0, -1, 0, 0, 1);
+      queue_sector(1 - n, g, 1, 0, gd.member[1], 3);
+      settle();
+      wait_rebuilds();
+    endtask
+
     task test_recover();
       group_data ga;
       group_data gb;
@@ -491,6 +542,13 @@
       queue_sector(0, 2, 1, 0, gb.member[1], 0, -1, 0, 0, 1);
       queue_sector(1, 2, 3, 0, gb.member[3], 5, -1, 0, 0, 1);
       settle();
+      check_registers();
+
+      // second data sector while a member is recovered, in every slot from
+      // either stream
+      for (int g = 0; g < 4; g++)
+        for (int n = 0; n < 2; n++)
+          recovering_duplicate(g, n);
       check_registers();
 
       // recovery paused at beat 40
@@ -859,6 +917,141 @@
       sx_presenting = 0;
     endtask
 
+    // a read pending as rst_n takes effect, with the reset swept in 1 ns steps
+    // across the pclk cycle in which the front end starts the access. the read
+    // before it leaves other data on reg_rdata, and MEMBERS3 keeps its reset
+    // value, so only 0 and 0x1FF are correct.
+    task pending_read_sweep();
+      bit [31:0] value;
+      for (int step = 0; step < 14; step++) begin
+        reg_read(REG_ID, value);
+        while (reg_state != 0)
+          @(posedge pclk);
+        reg_manual = 1;
+        @(posedge pclk);
+        fork
+          begin
+            #(pclk_period + 0.3 + step);
+            core_reset_now();
+          end
+          begin
+            #(2.25 * pclk_period);
+            reg_req = 1;
+            reg_wr = 0;
+            reg_addr = REG_MEMBERS3;
+          end
+        join
+        fork
+          begin
+            int waited;
+            waited = 0;
+            while (reg_ack !== 1'b1 && waited < 300) begin
+              pclk_drive();
+              waited++;
+            end
+            if (reg_ack !== 1'b1)
+              fail($sformatf("no reg_ack for a read pending at rst_n (step %0d)", step));
+            else if (reg_rdata !== 32'h0 && reg_rdata !== 32'h1FF)
+              fail($sformatf("MEMBERS3 read pending at rst_n returns %08h (step %0d)", reg_rdata, step));
+            reg_req = 0;
+            waited = 0;
+            while (reg_ack !== 1'b0 && waited < 100) begin
+              pclk_drive();
+              waited++;
+            end
+          end
+          begin
+            repeat (8) @(posedge pclk);
+            @(posedge clk);
+            #(clk_period * 0.6);
+            core_reset_release();
+          end
+        join
+        reg_manual = 0;
+        wait_cycles(20);
+      end
+    endtask
+
+    // a close swept in 1-cycle steps across the arrival of beat 0 on hs0, which
+    // waits behind hs1 in the same slot. every outcome leaves one clean group:
+    // hs0's sector either opens the new group after the close or is dropped,
+    // and then the same data is sent once more. the model is set aside while
+    // the close races the beats, and a core reset brings it back.
+    task close_arrival_sweep();
+      sector s;
+      bit [31:0] group_state;
+      bit [31:0] clean_before;
+      bit [31:0] inconsistent_before;
+      bit [31:0] clean_after;
+      bit [31:0] inconsistent_after;
+      settle();
+      wait_rebuilds();
+      reg_write(REG_MEMBERS1, 32'h003);
+      core_discard = 1;
+      outputs_checked = 0;
+      for (int step = 0; step < 16; step++) begin
+        s = new_codeword();
+        reg_read(REG_COUNT0 + CNT_CLEAN, clean_before);
+        reg_read(REG_COUNT0 + CNT_INCONSISTENT, inconsistent_before);
+        while (reg_state != 0)
+          @(posedge pclk);
+        @(posedge pclk);
+        #(pclk_period * 0.5);
+        queue_sector(1, 1, 1, 0, s);
+        queue_sector(1, 1, 1, 0, s);
+        queue_sector(0, 1, 0, 0, s, 73 + step);
+        repeat (14) @(posedge pclk);
+        void'(start_access(1, REG_CLOSE, 32'h2, CHECK_NONE, 0));
+        wait_hard_idle();
+        wait_cycles(40);
+        reg_read(REG_GROUP0 + 8'd1, group_state);
+        if (trace_hard)
+          note($sformatf("close across an arrival, step %0d: GROUP1 %08h", step, group_state));
+        if (group_state[1:0] == SLOT_OPEN && group_state[12:4] == 9'b000000010) begin
+          queue_sector(0, 1, 0, 0, s);
+          wait_hard_idle();
+          wait_cycles(40);
+          reg_read(REG_GROUP0 + 8'd1, group_state);
+        end
+        reg_read(REG_COUNT0 + CNT_CLEAN, clean_after);
+        reg_read(REG_COUNT0 + CNT_INCONSISTENT, inconsistent_after);
+        if (group_state[1:0] != SLOT_FREE || clean_after != clean_before + 1 || inconsistent_after != inconsistent_before)
+          fail($sformatf("close across an arrival (step %0d): GROUP1 %08h, %0d clean and %0d inconsistent groups, expected one clean",
+                         step, group_state, clean_after - clean_before, inconsistent_after - inconsistent_before));
+      end
+      core_reset_pulse();
+      wait_cycles(20);
+    endtask
+
+    task core_reset_pulse();
+      while (reg_state != 0)
+        @(posedge pclk);
+      @(posedge clk);
+      #(clk_period * 0.6);
+      core_reset_now();
+      repeat (8) @(posedge pclk);
+      @(posedge clk);
+      #(clk_period * 0.6);
+      core_reset_release();
+    endtask
+
+    // first rebuild after rst_n, of a group with no word written since open in
+    // a slot whose macro keeps the syndrome from before the reset. the two
+    // spacings move the read by one cycle against the end of the reset.
+    task unwritten_rebuild_after_reset(int spacing);
+      group_data gd;
+      reg_write(REG_MEMBERS3, 32'h003);
+      gd = make_group(2, 0);
+      queue_pairs(3, gd, 9'b000000010);
+      settle();
+      wait_rebuilds();
+      core_reset_pulse();
+      reg_write(REG_MEMBERS3, 32'h001);
+      queue_sector(0, 3, 0, 1, new_plain(), spacing);
+      settle();
+      wait_rebuilds();
+    endtask
+
     task test_core_reset();
       group_data ga;
       group_data gb;
@@ -868,6 +1061,9 @@
       bit [31:0] value;
       int tries;
       int id;
+
+      pending_read_sweep();
+      check_registers();
 
       // traffic on every port
       reg_write(REG_MEMBERS0, 32'h003);
@@ -970,6 +1166,18 @@
       gc = make_group(2);
       queue_pairs(2, gc, 0);
       settle();
+      check_registers();
+
+      unwritten_rebuild_after_reset(0);
+      unwritten_rebuild_after_reset(1);
+      check_registers();
+
+      close_arrival_sweep();
+      reg_write(REG_MEMBERS1, 32'h003);
+      gb = make_group(2);
+      queue_pairs(1, gb, 9'b000000010);
+      settle();
+      wait_rebuilds();
       check_registers();
     endtask
 
