@@ -86,16 +86,19 @@ xtp_reset_sync u_register_reset (
 wire         arrival0_valid;
 wire [1:0]   arrival0_group;
 wire [3:0]   arrival0_member;
+wire [8:0]   arrival0_members;
 wire [6:0]   arrival0_beat;
+wire         arrival0_first;
 wire         arrival0_fail;
-wire         arrival0_write;
-wire         arrival0_drop;
-wire         arrival0_recovered;
+wire         decided0_write;
+wire         decided0_drop;
+wire         decided0_recovered;
 wire         head0_valid;
-wire [1:0]   head0_group;
-wire [6:0]   head0_beat;
+wire         head0_entry;
+wire [3:0]   head0_groups;
+wire [13:0]  head0_beats;
 wire         head0_pop;
-wire         head0_fresh;
+wire [1:0]   head0_fresh;
 wire [3:0]   pending0_write;
 wire         command0_valid;
 wire         command0_write;
@@ -110,16 +113,19 @@ wire [255:0] command0_data;
 wire         arrival1_valid;
 wire [1:0]   arrival1_group;
 wire [3:0]   arrival1_member;
+wire [8:0]   arrival1_members;
 wire [6:0]   arrival1_beat;
+wire         arrival1_first;
 wire         arrival1_fail;
-wire         arrival1_write;
-wire         arrival1_drop;
-wire         arrival1_recovered;
+wire         decided1_write;
+wire         decided1_drop;
+wire         decided1_recovered;
 wire         head1_valid;
-wire [1:0]   head1_group;
-wire [6:0]   head1_beat;
+wire         head1_entry;
+wire [3:0]   head1_groups;
+wire [13:0]  head1_beats;
 wire         head1_pop;
-wire         head1_fresh;
+wire [1:0]   head1_fresh;
 wire [3:0]   pending1_write;
 wire         command1_valid;
 wire         command1_write;
@@ -148,15 +154,18 @@ xtp_top_hard_port u_hard_port0 (
     .arrival_valid     (arrival0_valid),
     .arrival_group     (arrival0_group),
     .arrival_member    (arrival0_member),
+    .arrival_members   (arrival0_members),
     .arrival_beat      (arrival0_beat),
+    .arrival_first     (arrival0_first),
     .arrival_fail      (arrival0_fail),
-    .arrival_write     (arrival0_write),
-    .arrival_drop      (arrival0_drop),
-    .arrival_recovered (arrival0_recovered),
+    .decided_write     (decided0_write),
+    .decided_drop      (decided0_drop),
+    .decided_recovered (decided0_recovered),
     .kill_group        (kill_group),
     .head_valid        (head0_valid),
-    .head_group        (head0_group),
-    .head_beat         (head0_beat),
+    .head_entry        (head0_entry),
+    .head_groups       (head0_groups),
+    .head_beats        (head0_beats),
     .head_pop          (head0_pop),
     .head_fresh        (head0_fresh),
     .pending_write     (pending0_write),
@@ -186,15 +195,18 @@ xtp_top_hard_port u_hard_port1 (
     .arrival_valid     (arrival1_valid),
     .arrival_group     (arrival1_group),
     .arrival_member    (arrival1_member),
+    .arrival_members   (arrival1_members),
     .arrival_beat      (arrival1_beat),
+    .arrival_first     (arrival1_first),
     .arrival_fail      (arrival1_fail),
-    .arrival_write     (arrival1_write),
-    .arrival_drop      (arrival1_drop),
-    .arrival_recovered (arrival1_recovered),
+    .decided_write     (decided1_write),
+    .decided_drop      (decided1_drop),
+    .decided_recovered (decided1_recovered),
     .kill_group        (kill_group),
     .head_valid        (head1_valid),
-    .head_group        (head1_group),
-    .head_beat         (head1_beat),
+    .head_entry        (head1_entry),
+    .head_groups       (head1_groups),
+    .head_beats        (head1_beats),
     .head_pop          (head1_pop),
     .head_fresh        (head1_fresh),
     .pending_write     (pending1_write),
@@ -211,7 +223,7 @@ xtp_top_hard_port u_hard_port1 (
 
 // slice results
 wire [15:0]   slice_nonzero;
-wire [3:0]    slice_soft_ready;
+wire [3:0]    unused_soft_ready;
 wire [1023:0] slice_ext_data;
 wire [255:0]  slice_rd_data;
 wire [1:0]    slice_rd_data_valid;
@@ -224,7 +236,7 @@ wire [20:0]   unused_lanes;
 // rebuild unit
 wire         start_valid;
 wire [1:0]   start_group;
-wire [127:0] start_written;
+wire [7:0]   start_words;
 wire         start_ready;
 wire [1:0]   read_group;
 wire         read_done;
@@ -232,7 +244,7 @@ wire         slice_rd_valid;
 wire [1:0]   slice_rd_group;
 wire [6:0]   slice_rd_word;
 wire         sector_checked;
-wire         sector_crc_ok;
+wire         sector_crc_fail;
 
 xtp_top_rebuild u_rebuild (
     .clk                 (clk),
@@ -241,7 +253,7 @@ xtp_top_rebuild u_rebuild (
     .scan_en             (scan_en),
     .start_valid         (start_valid),
     .start_group         (start_group),
-    .start_written       (start_written),
+    .start_words         (start_words),
     .start_ready         (start_ready),
     .read_group          (read_group),
     .read_done           (read_done),
@@ -251,7 +263,7 @@ xtp_top_rebuild u_rebuild (
     .slice_rd_data_valid (slice_rd_data_valid),
     .slice_rd_data       (slice_rd_data),
     .sector_checked      (sector_checked),
-    .sector_crc_ok       (sector_crc_ok),
+    .sector_crc_fail     (sector_crc_fail),
     .rb_valid            (rb_valid),
     .rb_ready            (rb_ready),
     .rb_data             (rb_data),
@@ -277,8 +289,11 @@ wire [35:0] group_received;
 wire [35:0] group_failed;
 wire        owner_valid;
 wire [1:0]  owner_group;
-wire [1:0]  soft_phase;
+wire        status_owned;
+wire [1:0]  status_owner;
 wire [6:0]  soft_next_beat;
+wire [1:0]  status_phase;
+wire [6:0]  status_next_beat;
 wire        event_clean;
 wire        event_inconsistent;
 wire        event_lost;
@@ -325,10 +340,10 @@ xtp_top_registers u_registers (
     .group_owns_soft    (group_owns_soft),
     .group_received     (group_received),
     .group_failed       (group_failed),
-    .soft_owned         (owner_valid),
-    .soft_owner         (owner_group),
-    .soft_phase         (soft_phase),
-    .soft_next_beat     (soft_next_beat),
+    .soft_owned         (status_owned),
+    .soft_owner         (status_owner),
+    .soft_phase         (status_phase),
+    .soft_next_beat     (status_next_beat),
     .soft_lanes         (soft_lanes),
     .event_clean        (event_clean),
     .event_inconsistent (event_inconsistent),
@@ -338,7 +353,7 @@ xtp_top_registers u_registers (
     .event_soft_drop    (event_soft_drop),
     .event_ext_refused  (event_ext_refused),
     .event_rebuilt      (sector_checked),
-    .event_crc_fail     (sector_checked & ~sector_crc_ok)
+    .event_crc_fail     (sector_crc_fail)
 );
 
 // group tracker
@@ -351,28 +366,34 @@ xtp_top_tracker u_tracker (
     .arrival0_valid     (arrival0_valid),
     .arrival0_group     (arrival0_group),
     .arrival0_member    (arrival0_member),
+    .arrival0_members   (arrival0_members),
     .arrival0_beat      (arrival0_beat),
+    .arrival0_first     (arrival0_first),
     .arrival0_fail      (arrival0_fail),
-    .arrival0_write     (arrival0_write),
-    .arrival0_drop      (arrival0_drop),
-    .arrival0_recovered (arrival0_recovered),
     .arrival1_valid     (arrival1_valid),
     .arrival1_group     (arrival1_group),
     .arrival1_member    (arrival1_member),
+    .arrival1_members   (arrival1_members),
     .arrival1_beat      (arrival1_beat),
+    .arrival1_first     (arrival1_first),
     .arrival1_fail      (arrival1_fail),
-    .arrival1_write     (arrival1_write),
-    .arrival1_drop      (arrival1_drop),
-    .arrival1_recovered (arrival1_recovered),
+    .decided0_write     (decided0_write),
+    .decided0_drop      (decided0_drop),
+    .decided0_recovered (decided0_recovered),
+    .decided1_write     (decided1_write),
+    .decided1_drop      (decided1_drop),
+    .decided1_recovered (decided1_recovered),
     .kill_group         (kill_group),
     .head0_valid        (head0_valid),
-    .head0_group        (head0_group),
-    .head0_beat         (head0_beat),
+    .head0_entry        (head0_entry),
+    .head0_groups       (head0_groups),
+    .head0_beats        (head0_beats),
     .head0_pop          (head0_pop),
     .head0_fresh        (head0_fresh),
     .head1_valid        (head1_valid),
-    .head1_group        (head1_group),
-    .head1_beat         (head1_beat),
+    .head1_entry        (head1_entry),
+    .head1_groups       (head1_groups),
+    .head1_beats        (head1_beats),
     .head1_pop          (head1_pop),
     .head1_fresh        (head1_fresh),
     .pending0_write     (pending0_write),
@@ -394,7 +415,7 @@ xtp_top_tracker u_tracker (
     .slice_nonzero      (slice_nonzero),
     .start_valid        (start_valid),
     .start_group        (start_group),
-    .start_written      (start_written),
+    .start_words        (start_words),
     .start_ready        (start_ready),
     .read_done          (read_done),
     .read_group         (read_group),
@@ -408,6 +429,8 @@ xtp_top_tracker u_tracker (
     .group_owns_soft    (group_owns_soft),
     .group_received     (group_received),
     .group_failed       (group_failed),
+    .status_owned       (status_owned),
+    .status_owner       (status_owner),
     .event_clean        (event_clean),
     .event_inconsistent (event_inconsistent),
     .event_lost         (event_lost),
@@ -445,8 +468,9 @@ xtp_top_soft_port u_soft_port (
     .owner_valid       (owner_valid),
     .owner_group       (owner_group),
     .syn_zero          (syn_zero),
-    .phase             (soft_phase),
     .next_beat         (soft_next_beat),
+    .status_phase      (status_phase),
+    .status_next_beat  (status_next_beat),
     .soft_valid        (soft_valid),
     .soft_extrinsic    (soft_extrinsic),
     .soft_slot         (soft_slot),
@@ -455,7 +479,6 @@ xtp_top_soft_port u_soft_port (
     .soft_group        (soft_group),
     .soft_beat         (soft_beat),
     .soft_llr          (soft_llr),
-    .slice_soft_ready  (slice_soft_ready),
     .slice_ext_data    (slice_ext_data),
     .soft_lanes        (soft_lanes),
     .event_soft_drop   (event_soft_drop),
@@ -494,7 +517,7 @@ xtp_slice u_slice0 (
     .soft_group     (soft_group),
     .soft_beat      (soft_beat),
     .soft_llr       (soft_llr[255:0]),
-    .soft_ready     (slice_soft_ready[0]),
+    .soft_ready     (unused_soft_ready[0]),
     .ext_valid      (unused_ext_valid[0]),
     .ext_data       (slice_ext_data[255:0]),
     .soft_lanes     (soft_lanes)
@@ -531,7 +554,7 @@ xtp_slice u_slice1 (
     .soft_group     (soft_group),
     .soft_beat      (soft_beat),
     .soft_llr       (soft_llr[511:256]),
-    .soft_ready     (slice_soft_ready[1]),
+    .soft_ready     (unused_soft_ready[1]),
     .ext_valid      (unused_ext_valid[1]),
     .ext_data       (slice_ext_data[511:256]),
     .soft_lanes     (unused_lanes[6:0])
@@ -568,7 +591,7 @@ xtp_slice u_slice2 (
     .soft_group     (soft_group),
     .soft_beat      (soft_beat),
     .soft_llr       (soft_llr[767:512]),
-    .soft_ready     (slice_soft_ready[2]),
+    .soft_ready     (unused_soft_ready[2]),
     .ext_valid      (unused_ext_valid[2]),
     .ext_data       (slice_ext_data[767:512]),
     .soft_lanes     (unused_lanes[13:7])
@@ -605,7 +628,7 @@ xtp_slice u_slice3 (
     .soft_group     (soft_group),
     .soft_beat      (soft_beat),
     .soft_llr       (soft_llr[1023:768]),
-    .soft_ready     (slice_soft_ready[3]),
+    .soft_ready     (unused_soft_ready[3]),
     .ext_valid      (unused_ext_valid[3]),
     .ext_data       (slice_ext_data[1023:768]),
     .soft_lanes     (unused_lanes[20:14])

@@ -6,7 +6,7 @@ module xtp_top_rebuild (
 
     input          start_valid,
     input  [1:0]   start_group,
-    input  [127:0] start_written,
+    input  [7:0]   start_words,
     output         start_ready,
     output [1:0]   read_group,
     output         read_done,
@@ -18,7 +18,7 @@ module xtp_top_rebuild (
     input  [255:0] slice_rd_data,
 
     output         sector_checked,
-    output         sector_crc_ok,
+    output         sector_crc_fail,
 
     output         rb_valid,
     input          rb_ready,
@@ -74,7 +74,7 @@ reg          reader_gap_q;
 reg  [6:0]   issue_word_q;
 reg          fill_half_q;
 reg  [1:0]   read_group_q;
-reg  [127:0] written_q;
+reg  [7:0]   words_q;
 reg          slice_rd_valid_q;
 reg  [6:0]   slice_rd_word_q;
 reg          read_done_q;
@@ -120,22 +120,13 @@ always @(posedge clk) begin
     end
 end
 
-// written map, one bit used per issued word
-wire written_clk;
-
-xtp_clock_gate u_written_gate (
-    .clk         (clk),
-    .enable      (start_take | issue),
-    .test_enable (scan_en),
-    .gated_clk   (written_clk)
-);
-
-always @(posedge written_clk) begin
+// words 0 to words_q - 1 have been written since the slot opened
+always @(posedge clk) begin
     if (start_take)
-        written_q <= start_written;
-    else
-        written_q <= {1'b0, written_q[127:1]};
+        words_q <= start_words;
 end
+
+wire issue_written = {1'b0, issue_word_q} < words_q;
 
 // written bits of words in flight, in issue order
 reg  [3:0] mask_bits_q;
@@ -158,11 +149,11 @@ end
 
 always @(posedge clk) begin
     if (issue)
-        mask_bits_q[mask_write_q] <= written_q[0];
+        mask_bits_q[mask_write_q] <= issue_written;
 end
 
 // written bit of the next word to return, the one just issued when none waits
-wire next_written = (issue & (mask_write_q == mask_read_next)) ? written_q[0] : mask_bits_q[mask_read_next];
+wire next_written = (issue & (mask_write_q == mask_read_next)) ? issue_written : mask_bits_q[mask_read_next];
 
 assign read_group = read_group_q;
 assign read_done = read_done_q;
@@ -256,7 +247,7 @@ reg  [31:0]  crc_q;
 reg          crc_done_q;
 reg          crc_half_q;
 reg          sector_checked_q;
-reg          sector_crc_ok_q;
+reg          sector_crc_fail_q;
 
 genvar row;
 generate
@@ -279,16 +270,16 @@ always @(posedge clk) begin
     if (!logic_rst_n) begin
         crc_done_q <= 1'b0;
         sector_checked_q <= 1'b0;
-        sector_crc_ok_q <= 1'b0;
+        sector_crc_fail_q <= 1'b0;
     end else begin
         crc_done_q <= crc_last;
         sector_checked_q <= crc_done_q;
-        sector_crc_ok_q <= crc_done_q & crc_zero;
+        sector_crc_fail_q <= crc_done_q & ~crc_zero;
     end
 end
 
 assign sector_checked = sector_checked_q;
-assign sector_crc_ok = sector_crc_ok_q;
+assign sector_crc_fail = sector_crc_fail_q;
 
 // drain reads, paced by the words already held past the macros
 reg          issued_q;
@@ -413,15 +404,19 @@ always @(posedge fifo1_clk) begin
     fifo1_q <= arrive_word;
 end
 
-// rb_ready steers only the output register and the skid pointers
+// rb_ready steers only the output register and the skid pointers. it comes
+// late in its cycle, so the pointers are worked out for a free and for a held
+// output register and it picks one, and the output data see it only through
+// their clock gates.
 wire fifo_empty = (fifo_count_q == 2'd0);
 wire out_free = ~out_valid_q | rb_ready;
 wire out_load = out_free & (issued_q | ~fifo_empty);
-wire fifo_pop = out_free & ~fifo_empty;
 wire fifo_push = issued_q & ~(out_free & fifo_empty);
 
-wire [1:0] fifo_count_next = fifo_count_q + {1'b0, fifo_push} - {1'b0, fifo_pop};
-wire       fifo_read_next = fifo_read_q ^ fifo_pop;
+wire [1:0] count_free = fifo_count_q + {1'b0, issued_q & ~fifo_empty} - {1'b0, ~fifo_empty};
+wire [1:0] count_held = fifo_count_q + {1'b0, issued_q};
+wire [1:0] fifo_count_next = out_free ? count_free : count_held;
+wire       fifo_read_next = fifo_read_q ^ (out_free & ~fifo_empty);
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -456,10 +451,17 @@ generate
         end
 
         wire [63:0] head_data = read_select_q ? fifo1_q[64*copy +: 64] : fifo0_q[64*copy +: 64];
+        wire        data_clk;
 
-        always @(posedge clk) begin
-            if (out_free & (issued_q | ~empty_select_q))
-                data_q <= empty_select_q ? arrive_data[64*copy +: 64] : head_data;
+        xtp_clock_gate u_data_gate (
+            .clk         (clk),
+            .enable      (out_free & (issued_q | ~empty_select_q)),
+            .test_enable (scan_en),
+            .gated_clk   (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+            data_q <= empty_select_q ? arrive_data[64*copy +: 64] : head_data;
         end
 
         assign rb_data[64*copy +: 64] = data_q;

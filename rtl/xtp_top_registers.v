@@ -36,6 +36,15 @@ module xtp_top_registers (
 
 localparam COUNTERS = 9;
 
+function [15:0] increment;
+    input [15:0] value;
+    integer      b;
+    begin
+        for (b = 0; b < 16; b = b + 1)
+            increment[b] = value[b] ^ &(value | ~((16'd1 << b) - 16'd1));
+    end
+endfunction
+
 // request crossing
 wire request_seen;
 
@@ -47,26 +56,32 @@ xtp_sync u_request_sync (
 
 reg         ready_q;
 reg         access_q;
+reg         answer_q;
 reg         acknowledge_q;
 reg         access_write_q;
 reg  [7:0]  access_addr_q;
 reg  [8:0]  access_wdata_q;
+reg  [31:0] read_value_q;
 reg  [31:0] response_q;
 
 // a request level still high from before a reset was completed by the
 // front end or is being withdrawn, so ready rises only once the level is low
-wire access_start = request_seen & ready_q & ~access_q & ~acknowledge_q;
+wire access_start = request_seen & ready_q & ~access_q & ~answer_q & ~acknowledge_q;
 
+// the read multiplexer has a register of its own, and the answer follows a
+// cycle after the access
 always @(posedge clk) begin
     if (!logic_rst_n) begin
         ready_q <= 1'b0;
         access_q <= 1'b0;
+        answer_q <= 1'b0;
         acknowledge_q <= 1'b0;
     end else begin
         if (!request_seen)
             ready_q <= 1'b1;
         access_q <= access_start;
-        if (access_q)
+        answer_q <= access_q;
+        if (answer_q)
             acknowledge_q <= 1'b1;
         else if (!request_seen)
             acknowledge_q <= 1'b0;
@@ -93,15 +108,40 @@ reg  [5:0]            enable_q;
 reg  [35:0]           masks_q;
 reg  [3:0]            close_q;
 reg                   irq_q;
-reg  [16*COUNTERS-1:0] counts_q;
+wire [16*COUNTERS-1:0] counts;
 
 reg  counter_clear_q;
 
 wire counter_clear = do_write & (access_addr_q == 8'h1F) & access_wdata_q[0];
 wire status_clear = do_write & (access_addr_q == 8'h02);
 
-wire error_event = event_duplicate | (|event_hard_drop) | event_soft_drop | event_ext_refused;
-wire [5:0] status_set = {error_event, event_crc_fail, event_lost, event_rebuilt, event_inconsistent, event_clean};
+// events are registered on arrival, since their sources lie across the die.
+// these registers take no reset, because their sources are cleared for
+// several cycles of every reset, while the counters are held.
+reg       clean_q;
+reg       inconsistent_q;
+reg       lost_q;
+reg       duplicate_q;
+reg [1:0] hard_drop_q;
+reg       soft_drop_q;
+reg       ext_refused_q;
+reg       rebuilt_q;
+reg       crc_fail_q;
+
+always @(posedge clk) begin
+    clean_q <= event_clean;
+    inconsistent_q <= event_inconsistent;
+    lost_q <= event_lost;
+    duplicate_q <= event_duplicate;
+    hard_drop_q <= event_hard_drop;
+    soft_drop_q <= event_soft_drop;
+    ext_refused_q <= event_ext_refused;
+    rebuilt_q <= event_rebuilt;
+    crc_fail_q <= event_crc_fail;
+end
+
+wire error_event = duplicate_q | (|hard_drop_q) | soft_drop_q | ext_refused_q;
+wire [5:0] status_set = {error_event, crc_fail_q, lost_q, rebuilt_q, inconsistent_q, clean_q};
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -133,31 +173,41 @@ end
 // the clear is registered to keep the decode off the adders, and it still
 // lands before the acknowledge reaches the requester
 wire [2*COUNTERS-1:0] count_step = {
-    1'b0, event_ext_refused,
-    1'b0, event_soft_drop,
-    event_hard_drop,
-    1'b0, event_duplicate,
-    1'b0, event_crc_fail,
-    1'b0, event_lost,
-    1'b0, event_rebuilt,
-    1'b0, event_inconsistent,
-    1'b0, event_clean
+    1'b0, ext_refused_q,
+    1'b0, soft_drop_q,
+    hard_drop_q,
+    1'b0, duplicate_q,
+    1'b0, crc_fail_q,
+    1'b0, lost_q,
+    1'b0, rebuilt_q,
+    1'b0, inconsistent_q,
+    1'b0, clean_q
 };
 
+// both sums come from the count alone, and the step only selects. each sum
+// bit takes the carry of the bits below it directly, not through a chain.
 genvar counter;
 generate
     for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : event_counter
+        reg  [15:0] count_q;
         wire [1:0]  step = count_step[2*counter +: 2];
-        wire [16:0] sum = {1'b0, counts_q[16*counter +: 16]} + {15'd0, step};
+        wire [15:0] one_up = increment(count_q);
+        wire [15:0] two_up = increment(count_q | 16'd1) | {15'd0, count_q[0]};
+        wire [15:0] one_more = (&count_q) ? 16'hFFFF : one_up;
+        wire [15:0] two_more = (&count_q[15:1]) ? 16'hFFFF : two_up;
 
         always @(posedge clk) begin
             if (!logic_rst_n)
-                counts_q[16*counter +: 16] <= 16'd0;
+                count_q <= 16'd0;
             else if (counter_clear_q)
-                counts_q[16*counter +: 16] <= {14'd0, step};
-            else
-                counts_q[16*counter +: 16] <= sum[16] ? 16'hFFFF : sum[15:0];
+                count_q <= {14'd0, step};
+            else if (step[1])
+                count_q <= two_more;
+            else if (step[0])
+                count_q <= one_more;
         end
+
+        assign counts[16*counter +: 16] = count_q;
     end
 endgenerate
 
@@ -178,15 +228,15 @@ always @(*) begin
         8'h0A: read_value = {10'd0, group_failed[26:18], group_received[26:18], 1'b0, group_owns_soft[2], group_state[5:4]};
         8'h0B: read_value = {10'd0, group_failed[35:27], group_received[35:27], 1'b0, group_owns_soft[3], group_state[7:6]};
         8'h0C: read_value = {20'd0, soft_next_beat, soft_phase, soft_owner, soft_owned};
-        8'h10: read_value = {16'd0, counts_q[15:0]};
-        8'h11: read_value = {16'd0, counts_q[31:16]};
-        8'h12: read_value = {16'd0, counts_q[47:32]};
-        8'h13: read_value = {16'd0, counts_q[63:48]};
-        8'h14: read_value = {16'd0, counts_q[79:64]};
-        8'h15: read_value = {16'd0, counts_q[95:80]};
-        8'h16: read_value = {16'd0, counts_q[111:96]};
-        8'h17: read_value = {16'd0, counts_q[127:112]};
-        8'h18: read_value = {16'd0, counts_q[143:128]};
+        8'h10: read_value = {16'd0, counts[15:0]};
+        8'h11: read_value = {16'd0, counts[31:16]};
+        8'h12: read_value = {16'd0, counts[47:32]};
+        8'h13: read_value = {16'd0, counts[63:48]};
+        8'h14: read_value = {16'd0, counts[79:64]};
+        8'h15: read_value = {16'd0, counts[95:80]};
+        8'h16: read_value = {16'd0, counts[111:96]};
+        8'h17: read_value = {16'd0, counts[127:112]};
+        8'h18: read_value = {16'd0, counts[143:128]};
         default: read_value = 32'd0;
     endcase
 end
@@ -194,7 +244,12 @@ end
 // writes answer zero
 always @(posedge clk) begin
     if (access_q)
-        response_q <= access_write_q ? 32'd0 : read_value;
+        read_value_q <= access_write_q ? 32'd0 : read_value;
+end
+
+always @(posedge clk) begin
+    if (answer_q)
+        response_q <= read_value_q;
 end
 
 assign acknowledge_level = acknowledge_q;

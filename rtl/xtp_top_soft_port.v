@@ -22,8 +22,9 @@ module xtp_top_soft_port (
     input             owner_valid,
     input  [1:0]      owner_group,
     input             syn_zero,
-    output reg [1:0]  phase,
     output reg [6:0]  next_beat,
+    output reg [1:0]  status_phase,
+    output reg [6:0]  status_next_beat,
 
     // slices
     output            soft_valid,
@@ -34,7 +35,6 @@ module xtp_top_soft_port (
     output [1:0]      soft_group,
     output [6:0]      soft_beat,
     output [1023:0]   soft_llr,
-    input  [3:0]      slice_soft_ready,
     input  [1023:0]   slice_ext_data,
     input  [6:0]      soft_lanes,
 
@@ -101,19 +101,33 @@ wire       head_slot = skid_valid_q ? skid_slot_q : port_slot_q;
 wire       head_mode = skid_valid_q ? skid_mode_q : port_mode_q;
 wire [6:0] head_beat = skid_valid_q ? skid_beat_q : port_beat_q;
 
-// ownership and pass order
-wire head_update = ~head_mode;
-wire owner_match = owner_valid & (head_group == owner_group);
-wire at_next = head_beat == next_beat;
+// ownership and pass order, worked out for the port register and the skid
+// entry alike, so that the head and the owner only select at the end
+reg  [1:0] phase;
+
 wire pass_running = (phase == PHASE_SLOT0) | ((phase == PHASE_SLOT1) & (next_beat != 7'd0));
-wire round_start = ~head_slot & (head_beat == 7'd0) & ~pass_running;
-wire in_order = round_start
-              | ((phase == PHASE_SLOT0) & ~head_slot & at_next)
-              | ((phase == PHASE_SLOT1) & head_slot & at_next);
+wire port_round = ~port_slot_q & (port_beat_q == 7'd0) & ~pass_running;
+wire skid_round = ~skid_slot_q & (skid_beat_q == 7'd0) & ~pass_running;
+wire port_in_order = port_round
+                   | ((phase == PHASE_SLOT0) & ~port_slot_q & (port_beat_q == next_beat))
+                   | ((phase == PHASE_SLOT1) & port_slot_q & (port_beat_q == next_beat));
+wire skid_in_order = skid_round
+                   | ((phase == PHASE_SLOT0) & ~skid_slot_q & (skid_beat_q == next_beat))
+                   | ((phase == PHASE_SLOT1) & skid_slot_q & (skid_beat_q == next_beat));
+
+wire head_update = ~head_mode;
+wire round_start = skid_valid_q ? skid_round : port_round;
+wire in_order = skid_valid_q ? skid_in_order : port_in_order;
+wire owner_match = owner_valid & (skid_valid_q ? (skid_group_q == owner_group) : (port_group_q == owner_group));
 wire drop = head_update & ~(owner_match & in_order);
 wire refuse = ~head_update & ~(owner_match & (phase == PHASE_COMPLETE));
 
-wire slices_ready = &slice_soft_ready;
+// the slices take an update beat every U cycles (U = 128 / SOFT_LANES), and
+// this copy of their spacing stands for their soft_ready, which it follows
+// exactly, so that the decision needs nothing back from the slices
+reg  [1:0] spacing_q;
+
+wire slices_ready = spacing_q == 2'd0;
 wire forward = head_valid & ~drop & slices_ready;
 wire consume = head_valid & (drop | slices_ready);
 wire forward_update = forward & head_update;
@@ -139,11 +153,14 @@ always @(posedge clk) begin
     end
 end
 
-// the slices take an update beat every U cycles (U = 128 / SOFT_LANES), and
-// this copy of their spacing lets ready be decided a cycle ahead
-reg  [1:0] spacing_q;
+always @(posedge clk) begin
+    status_phase <= phase;
+    status_next_beat <= next_beat;
+end
+
 wire [1:0] spacing_load = (soft_lanes > 7'd32) ? 2'd1 : 2'd3;
-wire [1:0] spacing_next = forward_update ? spacing_load : spacing_q - {1'b0, spacing_q != 2'd0};
+wire [1:0] spacing_idle = spacing_q - {1'b0, spacing_q != 2'd0};
+wire [1:0] spacing_next = forward_update ? spacing_load : spacing_idle;
 
 always @(posedge clk) begin
     if (!logic_rst_n)
@@ -154,7 +171,6 @@ end
 
 wire skid_load = taken & (skid_valid_q ? consume : ~consume);
 wire skid_next = skid_valid_q ? (~consume | taken) : (taken & ~consume);
-wire skid_next_update = skid_load ? ~port_mode_q : ~skid_mode_q;
 
 (* keep *)
 always @(posedge clk) begin
@@ -215,21 +231,32 @@ end
 
 // ready looks two edges ahead, since a beat that may arrive at this edge and
 // the one ready admits next must both find room under the slices' spacing
-wire slices_ready_next = spacing_next == 2'd0;
-wire slices_ready_after = spacing_next == 2'd1;
-wire room_next = skid_next ? (slices_ready_next ? (~ready_q | ~skid_next_update) : slices_ready_after)
-                           : (slices_ready_next | ~ready_q | slices_ready_after);
+function room;
+    input       skid_after;
+    input       update_after;
+    input [1:0] spacing_after;
+    input       ready_now;
+    begin
+        if (skid_after)
+            room = (spacing_after == 2'd0) ? (~ready_now | ~update_after) : (spacing_after == 2'd1);
+        else
+            room = (spacing_after == 2'd0) | ~ready_now | (spacing_after == 2'd1);
+    end
+endfunction
 
 // an update leaving while the port register holds an update means that an
 // update pass is running. one idle edge then keeps the skid empty at the end
 // of the pass, so an extrinsic pass that follows at once is taken without a gap.
-wire pass_pace = forward_update & taken & ~port_mode_q;
+// ready is found for each outcome of the head's decision, which selects last.
+wire ready_kept = room(skid_valid_q | taken, skid_valid_q ? ~skid_mode_q : ~port_mode_q, spacing_idle, ready_q);
+wire ready_sent = room(skid_valid_q & taken, ~port_mode_q, spacing_idle, ready_q);
+wire ready_paced = room(skid_valid_q & taken, ~port_mode_q, spacing_load, ready_q) & ~(taken & ~port_mode_q);
 
 always @(posedge clk) begin
     if (!port_rst_n)
         ready_q <= 1'b0;
     else
-        ready_q <= awake_q & room_next & ~pass_pace;
+        ready_q <= awake_q & (consume ? (forward_update ? ready_paced : ready_sent) : ready_kept);
 end
 
 assign sx_llr_ready = ready_q;

@@ -7,32 +7,40 @@ module xtp_top_tracker (
     input          arrival0_valid,
     input  [1:0]   arrival0_group,
     input  [3:0]   arrival0_member,
+    input  [8:0]   arrival0_members,
     input  [6:0]   arrival0_beat,
+    input          arrival0_first,
     input          arrival0_fail,
-    output         arrival0_write,
-    output         arrival0_drop,
-    output         arrival0_recovered,
     input          arrival1_valid,
     input  [1:0]   arrival1_group,
     input  [3:0]   arrival1_member,
+    input  [8:0]   arrival1_members,
     input  [6:0]   arrival1_beat,
+    input          arrival1_first,
     input          arrival1_fail,
-    output         arrival1_write,
-    output         arrival1_drop,
-    output         arrival1_recovered,
+
+    // kinds of those beats, one cycle later
+    output reg     decided0_write,
+    output reg     decided0_drop,
+    output reg     decided0_recovered,
+    output reg     decided1_write,
+    output reg     decided1_drop,
+    output reg     decided1_recovered,
     output [3:0]   kill_group,
 
-    // pairing
+    // pairing, with the fields of both entries of each port
     input          head0_valid,
-    input  [1:0]   head0_group,
-    input  [6:0]   head0_beat,
+    input          head0_entry,
+    input  [3:0]   head0_groups,
+    input  [13:0]  head0_beats,
     output         head0_pop,
-    output         head0_fresh,
+    output [1:0]   head0_fresh,
     input          head1_valid,
-    input  [1:0]   head1_group,
-    input  [6:0]   head1_beat,
+    input          head1_entry,
+    input  [3:0]   head1_groups,
+    input  [13:0]  head1_beats,
     output         head1_pop,
-    output         head1_fresh,
+    output [1:0]   head1_fresh,
     input  [3:0]   pending0_write,
     input  [3:0]   pending1_write,
 
@@ -54,9 +62,9 @@ module xtp_top_tracker (
     input  [15:0]  slice_nonzero,
 
     // rebuild unit
-    output         start_valid,
-    output [1:0]   start_group,
-    output [127:0] start_written,
+    output reg     start_valid,
+    output reg [1:0] start_group,
+    output reg [7:0] start_words,
     input          start_ready,
     input          read_done,
     input  [1:0]   read_group,
@@ -70,14 +78,16 @@ module xtp_top_tracker (
     // register block
     input  [3:0]   close_group,
     input  [35:0]  member_masks,
-    output [7:0]   group_state,
-    output [3:0]   group_owns_soft,
+    output reg [7:0]  group_state,
+    output reg [3:0]  group_owns_soft,
     output [35:0]  group_received,
     output [35:0]  group_failed,
+    output reg     status_owned,
+    output reg [1:0] status_owner,
     output reg     event_clean,
     output reg     event_inconsistent,
     output reg     event_lost,
-    output         event_duplicate,
+    output reg     event_duplicate,
     output reg [1:0] event_hard_drop
 );
 
@@ -110,12 +120,28 @@ endfunction
 
 // slot registers, flat views
 wire [7:0]  slot_state;
-wire [35:0] slot_mask;
-wire [35:0] slot_received;
-wire [35:0] slot_failed;
-wire [35:0] slot_recovering;
 wire [3:0]  slot_started;
 wire [3:0]  slot_free;
+
+// a close and the end of a rebuild read are registered on arrival, since the
+// register block and the rebuild unit lie apart from the tracker
+reg  [3:0] close_seen_q;
+reg        read_seen_q;
+reg  [1:0] read_seen_group_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n) begin
+        close_seen_q <= 4'd0;
+        read_seen_q <= 1'b0;
+    end else begin
+        close_seen_q <= close_group;
+        read_seen_q <= read_done;
+    end
+end
+
+always @(posedge clk) begin
+    read_seen_group_q <= read_group;
+end
 
 // close, held off while a rebuild read runs
 wire [3:0] close_now;
@@ -125,7 +151,7 @@ generate
     for (g = 0; g < 4; g = g + 1) begin : close_slot
         wire [1:0] state = slot_state[2*g +: 2];
         assign slot_free[g] = state == FREE;
-        assign close_now[g] = close_group[g] & (state != FREE) & ~((state == REBUILD) & slot_started[g]);
+        assign close_now[g] = close_seen_q[g] & (state != FREE) & ~((state == REBUILD) & slot_started[g]);
     end
 endgenerate
 
@@ -151,75 +177,219 @@ wire continue0 = in_sector0_q & (arrival0_beat == expect0_q) & (arrival0_group =
                & (arrival0_member == sector0_member_q);
 wire continue1 = in_sector1_q & (arrival1_beat == expect1_q) & (arrival1_group == sector1_group_q)
                & (arrival1_member == sector1_member_q);
-wire start0 = ~in_sector0_q & (arrival0_beat == 7'd0);
-wire start1 = ~in_sector1_q & (arrival1_beat == 7'd0);
+wire start0 = ~in_sector0_q & arrival0_first;
+wire start1 = ~in_sector1_q & arrival1_first;
 wire new0 = arrival0_valid & start0;
 wire new1 = arrival1_valid & start1;
 
 // only a beat that starts a sector changes a slot
-wire [3:0] new0_onehot = {4{new0}} & (4'b0001 << arrival0_group);
-wire [3:0] new1_onehot = {4{new1}} & (4'b0001 << arrival1_group);
+wire [3:0] group0_onehot = 4'b0001 << arrival0_group;
+wire [3:0] group1_onehot = 4'b0001 << arrival1_group;
+wire [3:0] new0_onehot = {4{new0}} & group0_onehot;
+wire [3:0] new1_onehot = {4{new1}} & group1_onehot;
 wire [3:0] new_touch = new0_onehot | new1_onehot;
 
-// slot lookups for beat 0
-wire [1:0]  look0_state = slot_state[2*arrival0_group +: 2];
-wire        look0_free = look0_state == FREE;
-wire [8:0]  look0_mask = look0_free ? member_masks[9*arrival0_group +: 9] : slot_mask[9*arrival0_group +: 9];
-wire [15:0] look0_mask_wide = {7'd0, look0_mask};
-wire [15:0] look0_received_wide = {7'd0, slot_received[9*arrival0_group +: 9]};
-wire [15:0] look0_failed_wide = {7'd0, slot_failed[9*arrival0_group +: 9]};
-wire [15:0] look0_recovering_wide = {7'd0, slot_recovering[9*arrival0_group +: 9]};
-wire        member0_in_mask = look0_mask_wide[arrival0_member];
-wire        member0_received = ~look0_free & look0_received_wide[arrival0_member];
-wire        member0_failed = ~look0_free & look0_failed_wide[arrival0_member];
-wire        member0_recovering = ~look0_free & look0_recovering_wide[arrival0_member];
-wire        slot0_reading = (look0_state == REBUILD) & slot_started[arrival0_group];
+// recovered sectors finish at their last write
+wire [8:0] command0_member_onehot = 9'd1 << command0_member;
+wire [8:0] command1_member_onehot = 9'd1 << command1_member;
+wire       recovered0 = command0_valid & command0_recovered;
+wire       recovered1 = command1_valid & command1_recovered;
 
-wire [1:0]  look1_state = slot_state[2*arrival1_group +: 2];
-wire        look1_free = look1_state == FREE;
-wire [8:0]  look1_mask = look1_free ? member_masks[9*arrival1_group +: 9] : slot_mask[9*arrival1_group +: 9];
-wire [15:0] look1_mask_wide = {7'd0, look1_mask};
-wire [15:0] look1_received_wide = {7'd0, slot_received[9*arrival1_group +: 9]};
-wire [15:0] look1_failed_wide = {7'd0, slot_failed[9*arrival1_group +: 9]};
-wire [15:0] look1_recovering_wide = {7'd0, slot_recovering[9*arrival1_group +: 9]};
-wire        slot1_reading = (look1_state == REBUILD) & slot_started[arrival1_group];
+// completion, rebuild start and grant, one each per cycle
+reg  [3:0] complete_q;
+wire [3:0] complete_fire;
+wire [3:0] map_zero;
+wire [3:0] landing_busy;
+wire [3:0] issue_onehot;
+wire       issue;
+wire [3:0] read_onehot = {4{read_seen_q}} & (4'b0001 << read_seen_group_q);
 
-// decision, stream 0 first
-wire open_take0 = member0_in_mask & ~slot0_reading & ~member0_received & ~member0_failed;
-wire take0 = open_take0 & ~arrival0_fail;
-wire declare0 = open_take0 & arrival0_fail;
-wire recover0 = member0_in_mask & ~slot0_reading & ~arrival0_fail & member0_failed & ~member0_recovering;
-wire write0 = take0 | recover0;
-wire drop0 = ~(write0 | declare0);
-wire duplicate0 = member0_in_mask & (slot0_reading ? member0_received : drop0);
+wire [3:0] sector_busy = ({4{in_sector0_q}} & (4'b0001 << sector0_group_q))
+                       | ({4{in_sector1_q}} & (4'b0001 << sector1_group_q));
+wire [3:0] busy = sector_busy | new_touch | pending0_write | pending1_write | landing_busy;
 
-// stream 1 sees the decision of stream 0 on the same member
-wire same_member = new0 & (arrival1_group == arrival0_group) & (arrival1_member == arrival0_member);
-wire member1_in_mask = look1_mask_wide[arrival1_member];
-wire member1_received = (~look1_free & look1_received_wide[arrival1_member]) | (same_member & take0);
-wire member1_failed = (~look1_free & look1_failed_wide[arrival1_member]) | (same_member & declare0);
-wire member1_recovering = (~look1_free & look1_recovering_wide[arrival1_member]) | (same_member & recover0);
+// beat-0 decisions. every slot looks up the arriving members in its own
+// registers, and the arriving group and the start select last. stream 1 sees
+// stream 0's decision on the same member, and hs0 is decided first.
+wire       same_member = new0 & (arrival0_group == arrival1_group) & (arrival0_member == arrival1_member);
+wire [3:0] pick_take0;
+wire [3:0] pick_recover0;
+wire [3:0] pick_duplicate0;
+wire [3:0] pick_take1;
+wire [3:0] pick_recover1;
+wire [3:0] pick_duplicate1;
+wire [3:0] pick_behind1;
+wire [3:0] recover_slot;
+wire [3:0] open_group;
+wire [7:0] failed_class;
 
-wire open_take1 = member1_in_mask & ~slot1_reading & ~member1_received & ~member1_failed;
-wire take1 = open_take1 & ~arrival1_fail;
-wire declare1 = open_take1 & arrival1_fail;
-wire recover1 = member1_in_mask & ~slot1_reading & ~arrival1_fail & member1_failed & ~member1_recovering;
-wire write1 = take1 | recover1;
-wire drop1 = ~(write1 | declare1);
-wire duplicate1 = member1_in_mask & (slot1_reading ? member1_received : drop1);
+generate
+    for (g = 0; g < 4; g = g + 1) begin : slot
+        reg [1:0] state_q;
+        reg [8:0] mask_q;
+        reg [8:0] received_q;
+        reg [8:0] failed_q;
+        reg [8:0] recovering_q;
+        reg       started_q;
+        reg [1:0] class_q;
 
-// kind of the arriving beat
-wire kill_arrival0 = close_now[arrival0_group];
-wire kill_arrival1 = close_now[arrival1_group];
+        // member views. the maps are cleared as the slot leaves and stay clear
+        // while it is free, and the mask register follows MEMBERSg until the
+        // slot opens, so that the views come straight from registers. a
+        // started slot is in REBUILD until its read is done.
+        wire       free = state_q == FREE;
+        wire [8:0] usable = mask_q & {9{~started_q}};
+        wire [8:0] can_take = usable & ~received_q & ~failed_q;
+        wire [8:0] can_recover = usable & failed_q & ~recovering_q;
+
+        // lookups of the arriving members, from registers alone
+        wire [8:0] drop0 = ~(can_take | (can_recover & {9{~arrival0_fail}}));
+        wire [8:0] drop1 = ~(can_take | (can_recover & {9{~arrival1_fail}}));
+        wire [8:0] drop1_behind = ~({9{~arrival1_fail & arrival0_fail}} & (can_take | can_recover));
+
+        assign pick_take0[g] = |(arrival0_members & can_take);
+        assign pick_recover0[g] = |(arrival0_members & can_recover);
+        assign pick_duplicate0[g] = |(arrival0_members & mask_q & (started_q ? received_q : drop0));
+        assign pick_take1[g] = |(arrival1_members & can_take);
+        assign pick_recover1[g] = |(arrival1_members & can_recover);
+        assign pick_duplicate1[g] = |(arrival1_members & mask_q & (started_q ? received_q : drop1));
+        assign pick_behind1[g] = |(arrival1_members & mask_q & (started_q ? received_q : drop1_behind));
+
+        // behind a declaration of the same member, data recovers it
+        wire recover_behind = arrival0_fail & (pick_take1[g] | pick_recover1[g]);
+
+        assign recover_slot[g] = (new0_onehot[g] & ~arrival0_fail & pick_recover0[g])
+                               | (new1_onehot[g] & ~arrival1_fail & (same_member ? recover_behind : pick_recover1[g]));
+
+        // map bits set by the arriving beats
+        wire [8:0] aim0 = {9{new0_onehot[g]}} & arrival0_members;
+        wire [8:0] aim1 = {9{new1_onehot[g]}} & arrival1_members;
+        wire [8:0] take0 = aim0 & can_take & {9{~arrival0_fail}};
+        wire [8:0] declare0 = aim0 & can_take & {9{arrival0_fail}};
+        wire [8:0] recover0 = aim0 & can_recover & {9{~arrival0_fail}};
+        wire [8:0] take1 = aim1 & can_take & {9{~same_member & ~arrival1_fail}};
+        wire [8:0] declare1 = aim1 & can_take & {9{~same_member & arrival1_fail}};
+        wire [8:0] recover1 = aim1 & {9{~arrival1_fail}}
+                            & (same_member ? {9{arrival0_fail}} & (can_take | can_recover) : can_recover);
+
+        // map updates
+        wire       keep = ~close_now[g];
+        wire       open_slot = (new_touch[g] & keep) & free;
+        wire       leave = close_now[g] | read_onehot[g] | (complete_fire[g] & ((class_q == 2'd0) | (class_q == 2'd3)));
+        wire [8:0] recovered_set = ({9{recovered0 & (command0_group == g)}} & command0_member_onehot)
+                                 | ({9{recovered1 & (command1_group == g)}} & command1_member_onehot);
+
+        always @(posedge clk) begin
+            if (!logic_rst_n | leave) begin
+                received_q <= 9'd0;
+                failed_q <= 9'd0;
+                recovering_q <= 9'd0;
+            end else begin
+                received_q <= received_q | ({9{keep}} & (take0 | take1)) | recovered_set;
+                failed_q <= (failed_q | ({9{keep}} & (declare0 | declare1))) & ~recovered_set;
+                recovering_q <= (recovering_q | ({9{keep}} & (recover0 | recover1))) & ~recovered_set;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (free & ~open_slot)
+                mask_q <= member_masks[9*g +: 9];
+        end
+
+        // status copies, which keep the maps of the last group while the slot is free
+        reg [8:0] status_received_q;
+        reg [8:0] status_failed_q;
+
+        always @(posedge clk) begin
+            if (!logic_rst_n) begin
+                status_received_q <= 9'd0;
+                status_failed_q <= 9'd0;
+            end else if (!free) begin
+                status_received_q <= received_q;
+                status_failed_q <= failed_q;
+            end
+        end
+
+        assign group_received[9*g +: 9] = status_received_q;
+        assign group_failed[9*g +: 9] = status_failed_q;
+
+        // state
+        always @(posedge clk) begin
+            if (!logic_rst_n)
+                state_q <= FREE;
+            else if (close_now[g] | read_onehot[g])
+                state_q <= FREE;
+            else if (complete_fire[g] & (class_q == 2'd1))
+                state_q <= REBUILD;
+            else if (complete_fire[g] & (class_q == 2'd2))
+                state_q <= SOFT;
+            else if (complete_fire[g])
+                state_q <= FREE;
+            else if (open_slot | (keep & recover_slot[g]))
+                state_q <= OPEN;
+        end
+
+        // a slot counts as read from the cycle its start is offered, because the
+        // rebuild unit was seen ready and takes it at the next edge
+        always @(posedge clk) begin
+            if (!logic_rst_n)
+                started_q <= 1'b0;
+            else if (issue & issue_onehot[g])
+                started_q <= 1'b1;
+            else if (read_onehot[g])
+                started_q <= 1'b0;
+        end
+
+        assign open_group[g] = open_slot;
+        assign slot_state[2*g +: 2] = state_q;
+        assign slot_started[g] = started_q;
+        assign failed_class[2*g +: 2] = class_q;
+
+        // completion, first stage
+        wire [3:0] failed_count = {3'd0, failed_q[0]} + {3'd0, failed_q[1]} + {3'd0, failed_q[2]}
+                                + {3'd0, failed_q[3]} + {3'd0, failed_q[4]} + {3'd0, failed_q[5]}
+                                + {3'd0, failed_q[6]} + {3'd0, failed_q[7]} + {3'd0, failed_q[8]};
+        wire all_seen = (mask_q & ~(received_q | failed_q)) == 9'd0;
+
+        always @(posedge clk) begin
+            if (!logic_rst_n)
+                complete_q[g] <= 1'b0;
+            else
+                complete_q[g] <= (state_q == OPEN) & all_seen & ~busy[g];
+        end
+
+        always @(posedge clk) begin
+            class_q <= (failed_count > 4'd2) ? 2'd3 : failed_count[1:0];
+        end
+    end
+endgenerate
+
+// decisions of the arriving beats
+wire kill_arrival0 = |(group0_onehot & close_now);
+wire kill_arrival1 = |(group1_onehot & close_now);
 wire last0 = arrival0_beat == 7'd127;
 wire last1 = arrival1_beat == 7'd127;
 
-assign arrival0_write = ~kill_arrival0 & ((continue0 & sector0_write_q) | (start0 & write0));
-assign arrival0_drop = kill_arrival0 | ~(continue0 | start0) | (continue0 & sector0_drop_q) | (start0 & drop0);
-assign arrival0_recovered = ~kill_arrival0 & continue0 & sector0_recover_q & last0;
-assign arrival1_write = ~kill_arrival1 & ((continue1 & sector1_write_q) | (start1 & write1));
-assign arrival1_drop = kill_arrival1 | ~(continue1 | start1) | (continue1 & sector1_drop_q) | (start1 & drop1);
-assign arrival1_recovered = ~kill_arrival1 & continue1 & sector1_recover_q & last1;
+wire take_any0 = |(group0_onehot & pick_take0);
+wire recover_any0 = |(group0_onehot & pick_recover0);
+wire take_any1 = |(group1_onehot & pick_take1);
+wire recover_any1 = |(group1_onehot & pick_recover1);
+
+wire write0 = start0 & ~arrival0_fail & (take_any0 | recover_any0);
+wire declare0 = start0 & arrival0_fail & take_any0;
+wire recover0 = start0 & ~arrival0_fail & recover_any0;
+wire write1 = start1 & ~arrival1_fail & (same_member ? arrival0_fail & (take_any1 | recover_any1) : (take_any1 | recover_any1));
+wire declare1 = start1 & arrival1_fail & ~same_member & take_any1;
+wire recover1 = start1 & ~arrival1_fail & (same_member ? arrival0_fail & (take_any1 | recover_any1) : recover_any1);
+
+always @(posedge clk) begin
+    decided0_write <= ~kill_arrival0 & ((continue0 & sector0_write_q) | write0);
+    decided0_drop <= kill_arrival0 | ~(continue0 | start0) | (continue0 & sector0_drop_q) | (start0 & ~(write0 | declare0));
+    decided0_recovered <= ~kill_arrival0 & continue0 & sector0_recover_q & last0;
+    decided1_write <= ~kill_arrival1 & ((continue1 & sector1_write_q) | write1);
+    decided1_drop <= kill_arrival1 | ~(continue1 | start1) | (continue1 & sector1_drop_q) | (start1 & ~(write1 | declare1));
+    decided1_recovered <= ~kill_arrival1 & continue1 & sector1_recover_q & last1;
+end
 
 // sector registers
 always @(posedge clk) begin
@@ -253,7 +423,7 @@ always @(posedge clk) begin
         sector0_group_q <= arrival0_group;
         sector0_member_q <= arrival0_member;
         sector0_write_q <= write0 & ~kill_arrival0;
-        sector0_drop_q <= drop0 | kill_arrival0;
+        sector0_drop_q <= ~(write0 | declare0) | kill_arrival0;
         sector0_recover_q <= recover0 & ~kill_arrival0;
     end else if (close_now[sector0_group_q]) begin
         sector0_write_q <= 1'b0;
@@ -267,7 +437,7 @@ always @(posedge clk) begin
         sector1_group_q <= arrival1_group;
         sector1_member_q <= arrival1_member;
         sector1_write_q <= write1 & ~kill_arrival1;
-        sector1_drop_q <= drop1 | kill_arrival1;
+        sector1_drop_q <= ~(write1 | declare1) | kill_arrival1;
         sector1_recover_q <= recover1 & ~kill_arrival1;
     end else if (close_now[sector1_group_q]) begin
         sector1_write_q <= 1'b0;
@@ -276,158 +446,41 @@ always @(posedge clk) begin
     end
 end
 
-// completion, first stage
-reg  [3:0] complete_q;
-reg  [7:0] failed_class_q;
-reg  [3:0] zero_q;
-wire [3:0] map_zero;
-wire [3:0] landing_busy;
-
-wire [3:0] sector_busy = ({4{in_sector0_q}} & (4'b0001 << sector0_group_q))
-                       | ({4{in_sector1_q}} & (4'b0001 << sector1_group_q));
-wire [3:0] busy = sector_busy | new_touch | pending0_write | pending1_write | landing_busy;
-
-// one completion, rebuild start and grant per cycle
-wire [3:0] complete_fire;
-wire       start_fire;
-wire [3:0] start_onehot;
-wire       grant;
-reg        grant_valid_q;
-reg  [1:0] grant_group_q;
-reg        rebuild_valid_q;
-reg  [1:0] rebuild_group_q;
-reg  [1:0] last_owner_q;
-reg  [1:0] last_rebuild_q;
-
-wire [3:0] open_group;
-wire [3:0] read_onehot = {4{read_done}} & (4'b0001 << read_group);
-
-// recovered sectors finish at their last write
-wire [8:0] command0_member_onehot = 9'd1 << command0_member;
-wire [8:0] command1_member_onehot = 9'd1 << command1_member;
-wire [8:0] arrival0_member_onehot = 9'd1 << arrival0_member;
-wire [8:0] arrival1_member_onehot = 9'd1 << arrival1_member;
-wire       recovered0 = command0_valid & command0_recovered;
-wire       recovered1 = command1_valid & command1_recovered;
-
-generate
-    for (g = 0; g < 4; g = g + 1) begin : slot
-        reg [1:0] state_q;
-        reg [8:0] mask_q;
-        reg [8:0] received_q;
-        reg [8:0] failed_q;
-        reg [8:0] recovering_q;
-        reg       started_q;
-
-        wire decide0 = new0 & (arrival0_group == g) & ~close_now[g];
-        wire decide1 = new1 & (arrival1_group == g) & ~close_now[g];
-        wire open_slot = (decide0 | decide1) & (state_q == FREE);
-        wire recover_hit = (decide0 & recover0) | (decide1 & recover1);
-
-        wire [8:0] take_set = ({9{decide0 & take0}} & arrival0_member_onehot)
-                            | ({9{decide1 & take1}} & arrival1_member_onehot);
-        wire [8:0] declare_set = ({9{decide0 & declare0}} & arrival0_member_onehot)
-                               | ({9{decide1 & declare1}} & arrival1_member_onehot);
-        wire [8:0] recover_set = ({9{decide0 & recover0}} & arrival0_member_onehot)
-                               | ({9{decide1 & recover1}} & arrival1_member_onehot);
-        wire [8:0] recovered_set = ({9{recovered0 & (command0_group == g)}} & command0_member_onehot)
-                                 | ({9{recovered1 & (command1_group == g)}} & command1_member_onehot);
-
-        wire [8:0] received_base = open_slot ? 9'd0 : received_q;
-        wire [8:0] failed_base = open_slot ? 9'd0 : failed_q;
-        wire [8:0] recovering_base = open_slot ? 9'd0 : recovering_q;
-
-        always @(posedge clk) begin
-            if (!logic_rst_n) begin
-                received_q <= 9'd0;
-                failed_q <= 9'd0;
-                recovering_q <= 9'd0;
-            end else begin
-                received_q <= received_base | take_set | recovered_set;
-                failed_q <= (failed_base | declare_set) & ~recovered_set;
-                recovering_q <= (recovering_base | recover_set) & ~recovered_set;
-            end
-        end
-
-        always @(posedge clk) begin
-            if (open_slot)
-                mask_q <= member_masks[9*g +: 9];
-        end
-
-        // state
-        wire [1:0] failed_class = failed_class_q[2*g +: 2];
-
-        always @(posedge clk) begin
-            if (!logic_rst_n)
-                state_q <= FREE;
-            else if (close_now[g] | read_onehot[g])
-                state_q <= FREE;
-            else if (complete_fire[g] & (failed_class == 2'd1))
-                state_q <= REBUILD;
-            else if (complete_fire[g] & (failed_class == 2'd2))
-                state_q <= SOFT;
-            else if (complete_fire[g])
-                state_q <= FREE;
-            else if (open_slot | recover_hit)
-                state_q <= OPEN;
-        end
-
-        always @(posedge clk) begin
-            if (!logic_rst_n)
-                started_q <= 1'b0;
-            else if (start_fire & start_onehot[g])
-                started_q <= 1'b1;
-            else if (read_onehot[g])
-                started_q <= 1'b0;
-        end
-
-        assign open_group[g] = open_slot;
-        assign slot_state[2*g +: 2] = state_q;
-        assign slot_mask[9*g +: 9] = mask_q;
-        assign slot_received[9*g +: 9] = received_q;
-        assign slot_failed[9*g +: 9] = failed_q;
-        assign slot_recovering[9*g +: 9] = recovering_q;
-        assign slot_started[g] = started_q;
-
-        // completion, first stage
-        wire [3:0] failed_count = {3'd0, failed_q[0]} + {3'd0, failed_q[1]} + {3'd0, failed_q[2]}
-                                + {3'd0, failed_q[3]} + {3'd0, failed_q[4]} + {3'd0, failed_q[5]}
-                                + {3'd0, failed_q[6]} + {3'd0, failed_q[7]} + {3'd0, failed_q[8]};
-        wire all_seen = (mask_q & ~(received_q | failed_q)) == 9'd0;
-
-        always @(posedge clk) begin
-            if (!logic_rst_n)
-                complete_q[g] <= 1'b0;
-            else
-                complete_q[g] <= (state_q == OPEN) & all_seen & ~busy[g];
-        end
-
-        always @(posedge clk) begin
-            failed_class_q[2*g +: 2] <= (failed_count > 4'd2) ? 2'd3 : failed_count[1:0];
-            zero_q[g] <= map_zero[g];
-        end
-    end
-endgenerate
-
-// completion, second stage, only while the slot is still open and no sector of it starts
-wire [3:0] complete_ready = complete_q & ~new_touch & ~close_group;
+// completion, second stage, only while the slot is still open and no sector
+// of it starts. the slot is picked first, and a beat 0 of its group in the
+// same cycle only puts its completion off.
 wire [3:0] complete_open;
 
 generate
     for (g = 0; g < 4; g = g + 1) begin : complete_check
-        assign complete_open[g] = complete_ready[g] & (slot_state[2*g +: 2] == OPEN);
+        assign complete_open[g] = complete_q[g] & ~close_seen_q[g] & (slot_state[2*g +: 2] == OPEN);
     end
 endgenerate
 
-assign complete_fire = complete_open & ~{complete_open[2:0], 1'b0} & ~{complete_open[1:0], 2'b0}
-                     & ~{complete_open[0], 3'b0};
+wire [3:0] complete_pick = complete_open & ~{complete_open[2:0], 1'b0} & ~{complete_open[1:0], 2'b0}
+                         & ~{complete_open[0], 3'b0};
 
-wire [1:0] fire_class = ({2{complete_fire[0]}} & failed_class_q[1:0])
-                      | ({2{complete_fire[1]}} & failed_class_q[3:2])
-                      | ({2{complete_fire[2]}} & failed_class_q[5:4])
-                      | ({2{complete_fire[3]}} & failed_class_q[7:6]);
-wire fire_zero = |(complete_fire & zero_q);
-wire fire_any = |complete_fire;
+assign complete_fire = complete_pick & ~new_touch;
+
+// the events follow a cycle later from the registered outcome
+reg       fire_q;
+reg [1:0] fire_class_q;
+reg       fire_zero_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        fire_q <= 1'b0;
+    else
+        fire_q <= |complete_fire;
+end
+
+always @(posedge clk) begin
+    fire_class_q <= ({2{complete_fire[0]}} & failed_class[1:0])
+                  | ({2{complete_fire[1]}} & failed_class[3:2])
+                  | ({2{complete_fire[2]}} & failed_class[5:4])
+                  | ({2{complete_fire[3]}} & failed_class[7:6]);
+    fire_zero_q <= |(complete_fire & map_zero);
+end
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -435,13 +488,15 @@ always @(posedge clk) begin
         event_inconsistent <= 1'b0;
         event_lost <= 1'b0;
     end else begin
-        event_clean <= fire_any & (fire_class == 2'd0) & fire_zero;
-        event_inconsistent <= fire_any & (fire_class == 2'd0) & ~fire_zero;
-        event_lost <= fire_any & (fire_class == 2'd3);
+        event_clean <= fire_q & (fire_class_q == 2'd0) & fire_zero_q;
+        event_inconsistent <= fire_q & (fire_class_q == 2'd0) & ~fire_zero_q;
+        event_lost <= fire_q & (fire_class_q == 2'd3);
     end
 end
 
-// rebuild scheduling
+// rebuild start, offered only while the rebuild unit was seen ready and held
+// until taken. ready stays high until a start is taken, so an offered start is
+// taken at the next edge and the slot counts as read from the offer.
 wire [3:0] rebuild_request;
 wire [3:0] soft_request;
 
@@ -452,46 +507,77 @@ generate
     end
 endgenerate
 
+reg  [1:0]  last_rebuild_q;
+reg         pick_valid_q;
+reg  [1:0]  pick_group_q;
+reg         ready_seen_q;
+wire [31:0] slot_written;
+
+wire       start_fire = start_valid & start_ready;
 wire [2:0] rebuild_pick = pick_after(rebuild_request, last_rebuild_q);
-wire [2:0] grant_pick = pick_after(soft_request, last_owner_q);
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        pick_valid_q <= 1'b0;
+    else
+        pick_valid_q <= rebuild_pick[2];
+end
+
+always @(posedge clk) begin
+    pick_group_q <= rebuild_pick[1:0];
+end
+
+assign issue_onehot = 4'b0001 << pick_group_q;
+assign issue = pick_valid_q & ready_seen_q & ~start_valid & |(issue_onehot & rebuild_request & ~close_seen_q & ~new_touch);
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
-        rebuild_valid_q <= 1'b0;
-        grant_valid_q <= 1'b0;
+        ready_seen_q <= 1'b0;
+        start_valid <= 1'b0;
+        last_rebuild_q <= 2'd3;
     end else begin
-        rebuild_valid_q <= rebuild_pick[2];
-        grant_valid_q <= grant_pick[2];
+        ready_seen_q <= start_ready & ~start_fire;
+        if (issue) begin
+            start_valid <= 1'b1;
+            last_rebuild_q <= pick_group_q;
+        end else if (start_fire) begin
+            start_valid <= 1'b0;
+        end
     end
 end
 
 always @(posedge clk) begin
-    rebuild_group_q <= rebuild_pick[1:0];
-    grant_group_q <= grant_pick[1:0];
-end
-
-assign start_onehot = 4'b0001 << rebuild_group_q;
-assign start_valid = rebuild_valid_q & |(start_onehot & rebuild_request & ~close_group & ~new_touch);
-assign start_group = rebuild_group_q;
-assign start_fire = start_valid & start_ready;
-
-always @(posedge clk) begin
-    if (!logic_rst_n)
-        last_rebuild_q <= 2'd3;
-    else if (start_fire)
-        last_rebuild_q <= rebuild_group_q;
+    if (issue) begin
+        start_group <= pick_group_q;
+        start_words <= slot_written[8*pick_group_q +: 8];
+    end
 end
 
 // soft ownership
 // a recovered sector does not wait for the slot-0 pass to drain. ownership ends
 // at its beat 0, and its first command reaches the slices at least a cycle after
 // the last slot-0 beat, which reads the syndrome one cycle after the slices take it.
+reg        grant_valid_q;
+reg  [1:0] grant_group_q;
+reg  [1:0] last_owner_q;
+
+wire [2:0] grant_pick = pick_after(soft_request, last_owner_q);
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        grant_valid_q <= 1'b0;
+    else
+        grant_valid_q <= grant_pick[2];
+end
+
+always @(posedge clk) begin
+    grant_group_q <= grant_pick[1:0];
+end
+
 wire [3:0] grant_onehot = 4'b0001 << grant_group_q;
 wire [3:0] owner_onehot = {4{owner_valid}} & (4'b0001 << owner_group);
-wire       owner_recovered = |(owner_onehot & ((new0_onehot & {4{recover0}}) | (new1_onehot & {4{recover1}})));
-wire       release_owner = |(owner_onehot & close_now) | owner_recovered;
-
-assign grant = ~owner_valid & grant_valid_q & |(grant_onehot & soft_request & ~close_group & ~new_touch);
+wire       release_owner = |(owner_onehot & (close_now | recover_slot));
+wire       grant = ~owner_valid & grant_valid_q & |(grant_onehot & soft_request & ~close_seen_q & ~new_touch);
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -516,11 +602,11 @@ xtp_top_word_maps u_word_maps (
     .open_group      (open_group),
     .kill_group      (close_now),
     .slot_free       (slot_free),
-    .head0_group     (head0_group),
-    .head0_beat      (head0_beat),
+    .head0_groups    (head0_groups),
+    .head0_beats     (head0_beats),
     .head0_fresh     (head0_fresh),
-    .head1_group     (head1_group),
-    .head1_beat      (head1_beat),
+    .head1_groups    (head1_groups),
+    .head1_beats     (head1_beats),
     .head1_fresh     (head1_fresh),
     .command0_write  (command0_write),
     .command0_group  (command0_group),
@@ -531,35 +617,58 @@ xtp_top_word_maps u_word_maps (
     .slice_nonzero   (slice_nonzero),
     .landing_busy    (landing_busy),
     .map_zero        (map_zero),
-    .rebuild_group   (rebuild_group_q),
-    .rebuild_written (start_written),
+    .slot_written    (slot_written),
     .soft_group      (owner_valid ? owner_group : grant_group_q),
     .soft_beat       (soft_next_beat),
     .soft_syn_zero   (soft_syn_zero)
 );
 
 // pairing, where the stream behind goes first within one group and stream 0
-// goes first when the streams are half a sector apart
-wire       same_group = head0_valid & head1_valid & (head0_group == head1_group);
-wire [6:0] lead = head1_beat - head0_beat;
-wire       first0 = ~lead[6] | (lead[5:0] == 6'd0);
+// goes first when the streams are half a sector apart. every pair of entries is
+// compared ahead, and the heads only select.
+wire [3:0] pair_same;
+wire [3:0] pair_first0;
+wire [3:0] pair_level;
+
+genvar i;
+genvar j;
+generate
+    for (i = 0; i < 2; i = i + 1) begin : entry0
+        for (j = 0; j < 2; j = j + 1) begin : entry1
+            wire [6:0] lead = head1_beats[7*j +: 7] - head0_beats[7*i +: 7];
+            assign pair_same[2*i + j] = head0_groups[2*i +: 2] == head1_groups[2*j +: 2];
+            assign pair_first0[2*i + j] = ~lead[6] | (lead[5:0] == 6'd0);
+            assign pair_level[2*i + j] = lead == 7'd0;
+        end
+    end
+endgenerate
+
+wire [1:0] pair_index = {head0_entry, head1_entry};
+wire       same_group = head0_valid & head1_valid & pair_same[pair_index];
+wire       first0 = pair_first0[pair_index];
 
 assign head0_pop = head0_valid & (~same_group | first0);
-assign head1_pop = head1_valid & (~same_group | (lead == 7'd0) | ~first0);
+assign head1_pop = head1_valid & (~same_group | pair_level[pair_index] | ~first0);
 
 // events
+reg [1:0] duplicate_q;
 reg [1:0] duplicate_count_q;
 
-wire [1:0] duplicate_new = {1'b0, new0 & duplicate0} + {1'b0, new1 & duplicate1};
+wire [2:0] duplicate_pending = {1'b0, duplicate_count_q} + {2'b00, duplicate_q[0]} + {2'b00, duplicate_q[1]};
+wire       duplicate_emit = duplicate_pending != 3'd0;
 
 always @(posedge clk) begin
-    if (!logic_rst_n)
+    if (!logic_rst_n) begin
+        duplicate_q <= 2'd0;
         duplicate_count_q <= 2'd0;
-    else
-        duplicate_count_q <= duplicate_count_q + duplicate_new - {1'b0, duplicate_count_q != 2'd0};
+        event_duplicate <= 1'b0;
+    end else begin
+        duplicate_q[0] <= new0 & |(group0_onehot & pick_duplicate0);
+        duplicate_q[1] <= new1 & |(group1_onehot & (same_member ? pick_behind1 : pick_duplicate1));
+        duplicate_count_q <= duplicate_pending[1:0] - {1'b0, duplicate_emit};
+        event_duplicate <= duplicate_emit;
+    end
 end
-
-assign event_duplicate = duplicate_count_q != 2'd0;
 
 always @(posedge clk) begin
     if (!logic_rst_n)
@@ -568,10 +677,12 @@ always @(posedge clk) begin
         event_hard_drop <= {1'b0, command0_valid & command0_drop} + {1'b0, command1_valid & command1_drop};
 end
 
-// status
-assign group_state = slot_state;
-assign group_owns_soft = owner_onehot;
-assign group_received = slot_received;
-assign group_failed = slot_failed;
+// status copies for the register block
+always @(posedge clk) begin
+    group_state <= slot_state;
+    group_owns_soft <= owner_onehot;
+    status_owned <= owner_valid;
+    status_owner <= owner_group;
+end
 
 endmodule

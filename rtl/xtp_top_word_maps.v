@@ -7,12 +7,13 @@ module xtp_top_word_maps (
     input  [3:0]   kill_group,
     input  [3:0]   slot_free,
 
-    input  [1:0]   head0_group,
-    input  [6:0]   head0_beat,
-    output         head0_fresh,
-    input  [1:0]   head1_group,
-    input  [6:0]   head1_beat,
-    output         head1_fresh,
+    // both entries of each port, {entry1, entry0}
+    input  [3:0]   head0_groups,
+    input  [13:0]  head0_beats,
+    output [1:0]   head0_fresh,
+    input  [3:0]   head1_groups,
+    input  [13:0]  head1_beats,
+    output [1:0]   head1_fresh,
 
     input          command0_write,
     input  [1:0]   command0_group,
@@ -27,8 +28,7 @@ module xtp_top_word_maps (
     output [3:0]   landing_busy,
     output [3:0]   map_zero,
 
-    input  [1:0]   rebuild_group,
-    output [127:0] rebuild_written,
+    output [31:0]  slot_written,
 
     input  [1:0]   soft_group,
     input  [6:0]   soft_beat,
@@ -38,22 +38,6 @@ module xtp_top_word_maps (
 // every write sector issues its words in order from word 0, so the words a
 // slot has written since it opened are always words 0 to written - 1, and the
 // written-word map is kept as that count
-function [127:0] thermometer;
-    input [7:0] count;
-    reg   [127:0] below;
-    integer       k;
-    integer       w;
-    begin
-        below = 128'd0;
-        for (k = 0; k < 7; k = k + 1) begin
-            for (w = 0; w < (1 << k); w = w + 1) begin
-                below[w + (1 << k)] = count[k] & below[w];
-                below[w] = count[k] | below[w];
-            end
-        end
-        thermometer = below | {128{count[7]}};
-    end
-endfunction
 
 // landing pipeline, one entry per lane for each cycle up to the nonzero flags
 reg [3:0]  land0_valid_q;
@@ -156,20 +140,27 @@ generate
     end
 endgenerate
 
-// fresh flags for the heads, with the writes now in the command register
-wire [7:0] head0_written = written[8*head0_group +: 8];
-wire [7:0] head1_written = written[8*head1_group +: 8];
+// fresh flags for both entries of each port, with the writes now in the command register
+wire [7:0]  entry_groups = {head1_groups, head0_groups};
+wire [27:0] entry_beats = {head1_beats, head0_beats};
+wire [3:0]  entry_fresh;
 
-wire head0_forward = (command0_write & (command0_group == head0_group) & (command0_word == head0_beat))
-                   | (command1_write & (command1_group == head0_group) & (command1_word == head0_beat));
-wire head1_forward = (command0_write & (command0_group == head1_group) & (command0_word == head1_beat))
-                   | (command1_write & (command1_group == head1_group) & (command1_word == head1_beat));
+genvar e;
+generate
+    for (e = 0; e < 4; e = e + 1) begin : entry
+        wire [1:0] group = entry_groups[2*e +: 2];
+        wire [6:0] beat = entry_beats[7*e +: 7];
+        wire [7:0] words = written[8*group +: 8];
+        wire forward = (command0_write & (command0_group == group) & (command0_word == beat))
+                     | (command1_write & (command1_group == group) & (command1_word == beat));
 
-assign head0_fresh = slot_free[head0_group] | (({1'b0, head0_beat} >= head0_written) & ~head0_forward);
-assign head1_fresh = slot_free[head1_group] | (({1'b0, head1_beat} >= head1_written) & ~head1_forward);
+        assign entry_fresh[e] = slot_free[group] | (({1'b0, beat} >= words) & ~forward);
+    end
+endgenerate
 
-// syndrome words of a rebuilt slot
-assign rebuild_written = thermometer(written[8*rebuild_group +: 8]);
+assign head0_fresh = entry_fresh[1:0];
+assign head1_fresh = entry_fresh[3:2];
+assign slot_written = written;
 
 // the flag for the slot-0 pass is registered, which is in time because update
 // beats are at least two cycles apart
