@@ -497,7 +497,8 @@ closed. The owner's pass order restarts at each grant.
 
 **Rebuild scheduling.** The tracker starts the rebuild of a slot in REBUILD when
 the rebuild unit is idle and has a free buffer. It passes the slot's
-written-word map with the start. When several slots wait, the order in which
+written-word count with the start, since every sector writes its words in
+order from word 0, so the words written are always 0 to count - 1. When several slots wait, the order in which
 they are started is free. The slot becomes FREE when its last syndrome word has
 been read.
 
@@ -560,7 +561,10 @@ qualified data.
    * - request synchronizer
      - clk
      - 2
-   * - access performed once, acknowledge level raised with the response
+   * - access performed once, read multiplexer registered
+     - clk
+     - 1
+   * - acknowledge level raised with the response
      - clk
      - 1
    * - acknowledge synchronizer
