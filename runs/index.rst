@@ -41,3 +41,23 @@ been routed yet, so there is no DRC count.
      - not routed
      - 1,548
      - slice-place.rst
+   * - top-ir-floorplan
+     - xtp_top
+     - floorplan IR estimate
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - top-ir-floorplan.rst
+   * - top-place
+     - xtp_top
+     - placement
+     - -405.0
+     - -70,311
+     - +2.2
+     - 3,681
+     - not routed
+     - 4,800
+     - top-place.rst
