@@ -20,18 +20,23 @@ proc straps {net_name} {
     return $found
 }
 
-# The VDD array starts half a pitch in from the die corner and the VSS array is offset from it.
-# Every bump whose pad lies inside the die is fed, at points along each M9 strap under the pad.
+# The VDD array's east column stands a quarter pitch in from the east edge and its first row half
+# a pitch up from the south edge; the VSS array is offset from it. Every bump whose pad lies inside
+# the die is fed, at points along each M9 strap under the pad.
+set vdd_x [expr {fmod($width - $bump_pitch_um / 4.0, $bump_pitch_um)}]
+set vdd_y [expr {$bump_pitch_um / 2.0}]
 set points {}
-set pads {}
-foreach net {VDD VSS} start [list [expr {$bump_pitch_um / 2}] [expr {$bump_pitch_um / 2 + $bump_offset_um}]] {
+foreach net {VDD VSS} shift [list 0.0 $bump_offset_um] {
     set straps [straps $net]
     set count 0
-    for {set y $start} {$y + $half <= $height} {set y [expr {$y + $bump_pitch_um}]} {
-        for {set x $start} {$x + $half <= $width} {set x [expr {$x + $bump_pitch_um}]} {
+    for {set y [expr {fmod($vdd_y + $shift, $bump_pitch_um)}]} {$y + $half <= $height} {set y [expr {$y + $bump_pitch_um}]} {
+        if {$y - $half < 0} continue
+        for {set x [expr {fmod($vdd_x + $shift, $bump_pitch_um)}]} {$x + $half <= $width} {set x [expr {$x + $bump_pitch_um}]} {
+            if {$x - $half < 0} continue
             set fed 0
             foreach strap $straps {
                 lassign $strap x1 y1 x2 y2
+                set strap_width [expr {$x2 - $x1}]
                 set low [expr {max($y1, $y - $half)}]
                 set high [expr {min($y2, $y + $half)}]
                 if {$x2 < $x - $half || $x1 > $x + $half || $high <= $low} continue
@@ -43,7 +48,6 @@ foreach net {VDD VSS} start [list [expr {$bump_pitch_um / 2}] [expr {$bump_pitch
             if {!$fed} {
                 error "$net bump at ($x, $y) has no M9 strap under it"
             }
-            dict lappend pads $net [list $x $y]
             incr count
         }
     }
@@ -59,11 +63,12 @@ foreach net {VDD VSS} {
 }
 close $toml
 
-# the same pads for the grid analysis: x, y, pad size and the rail's voltage, one file a net
+# The same feed points for the grid analysis, one file a net: x and y in um, then the size of the
+# source's square, which the analysis reads in database units, and the rail's voltage.
 foreach net {VDD VSS} volts [list $supply_v 0.0] {
     set vsrc [open $build/bumps_$net.vsrc w]
-    foreach pad [dict get $pads $net] {
-        puts $vsrc [format "%.3f,%.3f,%.3f,%.3f" {*}$pad $bump_size_um $volts]
+    foreach point [dict get $points $net] {
+        puts $vsrc [format "%.3f,%.3f,%d,%.3f" {*}$point [expr {round($strap_width * $dbu)}] $volts]
     }
     close $vsrc
 }

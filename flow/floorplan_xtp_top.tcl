@@ -130,13 +130,12 @@ proc cell_area {insts} {
     return $area
 }
 set cell_area [cell_area [$block getInsts]]
-set strip_registers [concat [port_registers sx_*]]
+set strip_registers [port_registers sx_*]
 set strip_area [cell_area $strip_registers]
 
 # Outline. The slice row sets the width and the rebuild buffers, stacked on the east edge below
 # the row, set the depth of the south part; the north strip is as deep as its registers need.
 # Whichever of width and height is short of the aspect ratio then grows.
-set site_width 0.054
 set row_height 0.270
 set x_grid 0.432
 set row_width [expr {$block_count * $slice_width + ($block_count - 1) * $slice_channel_um}]
@@ -203,6 +202,13 @@ puts [format "top cells %.1f um2 (north strip %.1f um2), free area used %.1f%%" 
 # taps, with rows cut back around each macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+
+# The channels between the slices are kept for wires. Left open, the placer fills them with the
+# inverters and buffers behind the north strip's registers, and their nets then crowd the channels.
+for {set index 1} {$index < [llength $slice_x]} {incr index} {
+    set x1 [expr {[lindex $slice_x [expr {$index - 1}]] + $slice_width}]
+    create_blockage -region [list $x1 $row_y [lindex $slice_x $index] $row_top]
+}
 
 # pins on the tracks of the pin layers: horizontal on the west and east edges, vertical on the north and south
 set horizontal_layer [lindex $pin_layers 0]
@@ -340,17 +346,38 @@ proc slice_registers {p} {
     return [lsort -unique $found]
 }
 
+# The controls get a part of their own, 20 um either side of the middle of the middle channel
+# under their pins; the two slices beside it give up that much of theirs.
 set strip_bottom [expr {$row_top + $macro_halo_um}]
-set grouped 0
+set control_center [expr {[lindex $slice_x $middle] - [lindex $channels [expr {$middle - 1}]] / 2}]
+set control_half 20.0
+set bounds {}
 for {set p 0} {$p < [llength $slices]} {incr p} {
-    set x1 [expr {$p == 0 ? 0 : [lindex $slice_x $p] - [lindex $channels [expr {$p - 1}]] / 2}]
-    set x2 [expr {$p == [llength $slices] - 1 ? $width : [lindex $slice_x $p] + $slice_width + [lindex $channels $p] / 2}]
-    set region [odb::dbRegion_create $block north_strip_$p]
+    set x1 [expr {[lindex $slice_x $p] - [lindex $channels [expr {$p == 0 ? 0 : $p - 1}]] / 2}]
+    set x2 [expr {[lindex $slice_x $p] + $slice_width + [lindex $channels [expr {$p == [llength $slices] - 1 ? $p - 1 : $p}]] / 2}]
+    if {$p == $middle - 1} {
+        set x2 [expr {$control_center - $control_half}]
+    } elseif {$p == $middle} {
+        set x1 [expr {$control_center + $control_half}]
+    }
+    lappend bounds $p $x1 $x2
+}
+lappend bounds controls [expr {$control_center - $control_half}] [expr {$control_center + $control_half}]
+
+set groups {}
+foreach {part x1 x2} $bounds {
+    set region [odb::dbRegion_create $block north_strip_$part]
     odb::dbBox_create $region [um $x1] [um $strip_bottom] [um $x2] [um $core_top]
-    set group [odb::dbGroup_create $region north_strip_$p]
+    dict set groups $part [odb::dbGroup_create $region north_strip_$part]
+}
+for {set p 0} {$p < [llength $slices]} {incr p} {
     foreach inst [slice_registers $p] {
-        $group addInst $inst
-        incr grouped
+        [dict get $groups $p] addInst $inst
     }
 }
-puts "north strip: $grouped of [llength $strip_registers] soft exchange port registers above their slices"
+foreach inst $strip_registers {
+    if {[$inst getGroup] eq "NULL"} {
+        [dict get $groups controls] addInst $inst
+    }
+}
+puts "north strip: [llength $strip_registers] soft exchange port registers, each slice's above it and the controls by the middle channel"

@@ -22,16 +22,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M9 straps run under every bump column. The VDD array starts half a bump pitch in from the die
-# corner and the VSS array is offset from it; a strap pitch of 50/(2k+1) um then puts a VSS strap
-# under each VSS column and, half a strap pitch along, a VDD strap under each VDD column.
-set strap_pitch [expr {$bump_pitch_um / 5.0}]
+# M9 straps run under every bump column. The VDD array's east column stands a quarter pitch in
+# from the east edge, over the rebuild buffers, and its first row half a pitch up from the south
+# edge; the VSS array is offset from it. A strap pitch of 50/(2k+1) um then puts a VSS strap under
+# each VSS column and, half a strap pitch along, a VDD strap under each VDD column.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set strap_pitch [expr {$bump_pitch_um / 7.0}]
 set strap_width 1.6
-set first_vss [expr {$bump_pitch_um / 2.0 + $bump_offset_um}]
+set vss_x [expr {$die_width - $bump_pitch_um / 4.0 + $bump_offset_um}]
+set vss_y [expr {$bump_pitch_um / 2.0 + $bump_offset_um}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset [strap_offset $first_vss $core_y $strap_pitch] -starts_with GROUND
+    -pitch $strap_pitch -offset [strap_offset $vss_y $core_y $strap_pitch] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset [strap_offset $first_vss $core_x $strap_pitch] -starts_with GROUND
+    -pitch $strap_pitch -offset [strap_offset $vss_x $core_x $strap_pitch] -starts_with GROUND
 
 # Via arrays at the kit's default cut pitch break the deck's V6 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -45,9 +49,11 @@ add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -of
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# rebuild buffers: M7 straps as over the slices, stacked down onto their M4 supply bars
+# Rebuild buffers: M7 straps twice as dense as over the slices, stacked down onto the buffers' M4
+# supply bars. Each buffer draws its current through these stacks alone, and at the slices'
+# strap pitch the stacks made the buffers the worst spot of the grid.
 define_pdn_grid -name buffers -macro -cells fakeram_256x128 -voltage_domains CORE -halo [lrepeat 4 $macro_halo_um]
-add_pdn_stripe -grid buffers -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid buffers -layer M7 -width 0.544 -spacing 0.131 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid buffers -layers {M4 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid buffers -layers {M7 M8}
 

@@ -22,7 +22,7 @@ TOP_PDN := $(call top_stamp,pdn,$(TOP_FLOORPLAN))
 TOP_BUMPS := $(call top_stamp,bumps,$(TOP_PDN),flow/bumps_$(TOP).tcl $(TOP_COMMON))
 TOP_SCAN := $(call top_stamp,scan,$(TOP_BUMPS))
 TOP_IR := $(call top_stamp,ir,$(TOP_SCAN),flow/ir_estimate_$(TOP).tcl $(TOP_COMMON))
-TOP_PLACE := $(call top_stamp,place,$(TOP_SCAN),flow/place_$(TOP).tcl)
+TOP_PLACE := $(call top_stamp,place,$(TOP_SCAN),flow/repair_$(TOP).tcl)
 TOP_REPORT := $(call top_stamp,report,$(TOP_PLACE))
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-bumps top-scan top-ir top-place top-report top-check top-early
@@ -79,7 +79,8 @@ $(TOP_IR): $(TOP_SCAN)
 	$(call top_done,ir)
 
 $(TOP_PLACE): $(TOP_SCAN)
-	$(call run_top,5_place,openroad -exit flow/place_$(TOP).tcl)
+	$(call run_top,5_place,openroad -exit flow/place.tcl)
+	$(call run_top,5_repair,openroad -exit flow/repair_$(TOP).tcl)
 	$(call top_done,place)
 
 $(TOP_REPORT): $(TOP_PLACE)
