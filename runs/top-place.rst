@@ -4,33 +4,67 @@ xtp_top placement
 
 The top taken through synthesis (the slices as hardened blocks, by the views
 of the placed slice), floorplan, power grid with the bump arrays, scan
-insertion and placement with ``make top-report`` at NUM_THREADS = 8, on the
-RTL with registered tracker outputs. Timing is at placement with ideal clocks.
+insertion, placement and setup repair, at NUM_THREADS = 8. Timing is at
+placement with ideal clocks.
 
 .. image:: xtp_top_place.png
    :width: 300
 
+Setup repair in a session of its own
+====================================
+
+This run took the RTL of commit d5ee786 (tracker outputs not yet registered)
+through the flow of commit 9aa9e00, which repairs setup on the placed top in a
+fresh session (flow/repair_xtp_top.tcl).
+
 ::
 
    xtp_top 5_place, mode func
-   ss setup: WNS -405.0 ps, TNS -70310.9 ps
+   ss setup: WNS 4.0 ps, TNS 0.0 ps
    ss hold: WNS 18.1 ps, TNS 0.0 ps
-   ff setup: WNS 115.7 ps, TNS 0.0 ps
+   ff setup: WNS 146.3 ps, TNS 0.0 ps
    ff hold: WNS 2.2 ps, TNS 0.0 ps
    worst setup paths at ss:
-       -405.0 ps   15 cells  u_tracker.slot[3].started_q$_SDFFE_PN0P_/QN -> u_tracker.sector1_recover_q$_SDFFCE_PN0P_/D
-       -357.3 ps   18 cells  u_soft_port.skid_valid_q$_DFF_P_/QN -> u_slice3/soft_valid
-       -301.4 ps   15 cells  arrival1_fail$_DFF_P_/QN -> u_tracker.duplicate_q[1]$_SDFF_PN0_/D
-   outline 463.104 x 356.130 um, core 162924.6 um2, macros 54235.0 um2
-   cells          30818
-   flops           6480
-   LVT share 31.7%
-   RVT share 68.3%
+          4.0 ps    9 cells  u_soft_port.port_mode_q$_DFF_P_/QN -> u_slice3/soft_extrinsic
+          6.4 ps   14 cells  u_soft_port.port_group_q[1]$_DFF_P_/QN -> u_slice3/soft_valid
+         11.9 ps    4 cells  sx_ext_data[429]$_DFF_P_/QN -> sx_ext_data[429]
+   cells          28548
+   flops           6392
+   LVT share 25.2%
+   RVT share 74.8%
    SLVT share 0.0%
-   global route: usage 5.95%, overflow 3681 after 2 iterations (74 s)
+   global route: usage 4.72%, overflow 17423 after 2 iterations (26 s)
 
    xtp_top 5_place, mode shift
-   ss setup: WNS 582.9 ps, TNS 0.0 ps
+   ss setup: WNS 581.4 ps, TNS 0.0 ps
+
+The placement's own session ended at -411.4 ps with 6,064 failing endpoints
+in its estimate, while a fresh session read the same database with only a few,
+so repair_timing in the placement's session worked from a wrong picture and
+stopped short. Repairing in a fresh session took 39 s.
+
+The floorplan check fails on this run: one soft exchange port register
+(port_data_q[117]) lies 71.9 um from its pin, against about 40 um.
+
+Repair in the placement's session
+=================================
+
+An earlier run took the RTL with registered tracker outputs through the same
+steps with repair_timing at the end of the placement's session.
+
+::
+
+   ss setup: WNS -405.0 ps, TNS -70310.9 ps
+       -405.0 ps   15 cells  u_tracker.slot[3].started_q$_SDFFE_PN0P_/QN -> u_tracker.sector1_recover_q$_SDFFCE_PN0P_/D
+       -357.3 ps   18 cells  u_soft_port.skid_valid_q$_DFF_P_/QN -> u_slice3/soft_valid
+   cells          30818
+   flops           6480
+
+Its worst path is local (its cells lie within about 30 um of one another) but
+its 15 gates take 80 to 120 ps each at SS behind fanout buffers, for an arrival
+of 1,338 ps. Whether a fresh repair session closes these paths on this RTL has
+not been run: with the floorplan of commit 9aa9e00 the scan stage's own
+placement diverges (GPL-0304) on the larger north strip of this RTL.
 
 History
 =======
@@ -50,24 +84,16 @@ History
    * - fanout limit 16 for repair_design, repair_timing after it
      - -293 ps
      - tracker decisions of 22 to 27 cells, and their hop to the rebuild unit
-   * - RTL with registered tracker outputs (this run)
+   * - RTL with registered tracker outputs, repair in the same session
      - -405 ps
      - 15-level decision paths in the tracker
-
-Diagnosis
-=========
-
-The worst path is local: its cells lie within about 30 um of one another
-(x 140 to 172 um, y 119 to 153 um), yet its 15 gates take 80 to 120 ps each at
-SS, with fanout buffers between them, for an arrival of 1,338 ps. A timing
-estimate without wires gave the same paths about 480 ps, so wire and fanout
-loading nearly triple them. At SS the top holds only about ten such gates a
-cycle, so the tracker's beat-0 decision and the soft port's valid fan-out need
-another pipeline stage, or faster cells on those paths. Shift mode and hold
-are met.
+   * - RTL of d5ee786, repair in a fresh session
+     - +4.0 ps
+     - the same-session repair saw thousands of false failures
 
 Not run
 =======
 
 Clock tree, routing, sign-off timing and the top's IR check on the placed
-design. The floorplan IR estimate is the make target top-ir.
+design. The two-iteration global-route overflow (17,423) is left for the
+routing stage.
