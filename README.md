@@ -23,9 +23,11 @@ testbench are complete, and both levels are placed at full size. Clock tree,
 routing, GDS and a whole sign-off run are the next stage of work, so the
 timing figures below are at placement with ideal clocks.
 
-The figures come from the runs named, recorded under runs/, at commit
-COMMIT_ID. Bench figures are from `signoff run signoff/xtp_top.toml --only
-lock,design,bench,mutants` at that commit.
+The figures come from the runs named, recorded under runs/. The slice's
+figures were reproduced exactly by `make slice-report` on a clean clone of
+commit 6144c3e. The bench and mutant figures are from
+`signoff run signoff/xtp_top.toml --only lock,design,bench,mutants` in CI on
+commit 6144c3e, whose RTL is that of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
