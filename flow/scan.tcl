@@ -74,7 +74,13 @@ proc clock_domain {inst} {
 }
 
 # a placement without timing to order the chains by
-global_placement -density $place_density
+# At the top, the Nesterov stage diverges (GPL-0304/0305) in the north strip's small regions,
+# so the chains there are ordered by the initial, connectivity-only placement.
+if {[info exists scan_initial_place_only] && $scan_initial_place_only} {
+    global_placement -skip_nesterov_place -density $place_density
+} else {
+    global_placement -density $place_density
+}
 
 set domains {}
 foreach inst $flops {

@@ -38,6 +38,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_sync_first {*stage1_q*}
+set scan_initial_place_only 1
 
 # placement
 set place_density 0.55
