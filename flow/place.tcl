@@ -21,25 +21,6 @@ foreach {cell pin} [list TIELOx1$suffix L TIEHIx1$suffix H] {
 remove_buffers
 buffer_ports
 
-# A region whose group holds only a few cells makes the placer diverge (GPL-0304: its
-# utilization reads negative), so such a group is left to the placement by connectivity.
-set dbu [$block getDbUnitsPerMicron]
-foreach group [$block getGroups] {
-    set area 0.0
-    foreach inst [$group getInsts] {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    }
-    if {$area < 50.0} {
-        set region [$group getRegion]
-        puts [format "place: group %s of %.1f um2 left unguided" [$group getName] $area]
-        odb::dbGroup_destroy $group
-        if {$region ne "NULL"} {
-            odb::dbRegion_destroy $region
-        }
-    }
-}
-
 global_placement -timing_driven -density $place_density
 stage_time global_placement $start
 

@@ -63,8 +63,13 @@ steps with repair_timing at the end of the placement's session.
 Its worst path is local (its cells lie within about 30 um of one another) but
 its 15 gates take 80 to 120 ps each at SS behind fanout buffers, for an arrival
 of 1,338 ps. Whether a fresh repair session closes these paths on this RTL has
-not been run: with the floorplan of commit 9aa9e00 the scan stage's own
-placement diverges (GPL-0304) on the larger north strip of this RTL.
+not been run. With the floorplan of commit 9aa9e00 the global placement of
+this RTL diverges (GPL-0304 in the scan stage's placement, GPL-0305 in the
+timing-driven one) in the north strip's regions. The scan stage now orders the
+top's chains on the initial, connectivity-only placement and gets past it, but
+the main placement still diverges, and removing the control registers' small
+region (8.7 um2 of cells, negative utilization in the placer's report) did not
+help. The cause is not found yet.
 
 History
 =======

@@ -52,8 +52,8 @@ Closed: the specification and review table, the reference model, the RTL of
 both levels, the testbench with mutants, the constraints of both modes, the
 slice's flow through placement, and CI. Open, each with its figure in
 signoff/pending: the slice's utilization, the top's placement on the current
-RTL (the scan stage's placement diverges with the current floorplan script;
-the RTL one commit back placed at +4.0 ps), the top's floorplan check (one
+RTL (its global placement diverges in the north strip's regions; the RTL of
+commit d5ee786 placed at +4.0 ps), the top's floorplan check (one
 soft port register 71.9 um from its pin), and the top's cell count against the
 plan's estimate. Clock tree, routing, GDS and a whole sign-off run have not
 been done.
