@@ -139,7 +139,7 @@ set strip_area [cell_area $strip_registers]
 set row_height 0.270
 set x_grid 0.432
 set row_width [expr {$block_count * $slice_width + ($block_count - 1) * $slice_channel_um}]
-set strip_depth [snap_up [expr {max(15.0, $strip_area / ($row_width * $north_strip_density))}] $row_height]
+set strip_depth [snap_up [expr {max($north_strip_min_um, $strip_area / ($row_width * $north_strip_density))}] $row_height]
 if {$strip_depth > $north_strip_max_um} {
     error "north strip needs $strip_depth um, more than $north_strip_max_um"
 }
@@ -202,13 +202,6 @@ puts [format "top cells %.1f um2 (north strip %.1f um2), free area used %.1f%%" 
 # taps, with rows cut back around each macro
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
-
-# The channels between the slices are kept for wires. Left open, the placer fills them with the
-# inverters and buffers behind the north strip's registers, and their nets then crowd the channels.
-for {set index 1} {$index < [llength $slice_x]} {incr index} {
-    set x1 [expr {[lindex $slice_x [expr {$index - 1}]] + $slice_width}]
-    create_blockage -region [list $x1 $row_y [lindex $slice_x $index] $row_top]
-}
 
 # pins on the tracks of the pin layers: horizontal on the west and east edges, vertical on the north and south
 set horizontal_layer [lindex $pin_layers 0]
@@ -334,50 +327,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Soft exchange port registers kept in the north strip, those of each slice's bits in the part
-# of the strip above that slice, so that none is drawn sideways toward a far scan neighbour.
-proc slice_registers {p} {
-    set found {}
-    for {set bit [expr {256 * $p}]} {$bit < 256 * ($p + 1)} {incr bit} {
-        foreach bus {sx_llr_data sx_ext_data} {
-            lappend found {*}[bterm_registers [$::block findBTerm $bus\[$bit\]]]
-        }
-    }
-    return [lsort -unique $found]
-}
-
-# The controls get a part of their own, 20 um either side of the middle of the middle channel
-# under their pins; the two slices beside it give up that much of theirs.
-set strip_bottom [expr {$row_top + $macro_halo_um}]
-set control_center [expr {[lindex $slice_x $middle] - [lindex $channels [expr {$middle - 1}]] / 2}]
-set control_half 20.0
-set bounds {}
-for {set p 0} {$p < [llength $slices]} {incr p} {
-    set x1 [expr {[lindex $slice_x $p] - [lindex $channels [expr {$p == 0 ? 0 : $p - 1}]] / 2}]
-    set x2 [expr {[lindex $slice_x $p] + $slice_width + [lindex $channels [expr {$p == [llength $slices] - 1 ? $p - 1 : $p}]] / 2}]
-    if {$p == $middle - 1} {
-        set x2 [expr {$control_center - $control_half}]
-    } elseif {$p == $middle} {
-        set x1 [expr {$control_center + $control_half}]
-    }
-    lappend bounds $p $x1 $x2
-}
-lappend bounds controls [expr {$control_center - $control_half}] [expr {$control_center + $control_half}]
-
-set groups {}
-foreach {part x1 x2} $bounds {
-    set region [odb::dbRegion_create $block north_strip_$part]
-    odb::dbBox_create $region [um $x1] [um $strip_bottom] [um $x2] [um $core_top]
-    dict set groups $part [odb::dbGroup_create $region north_strip_$part]
-}
-for {set p 0} {$p < [llength $slices]} {incr p} {
-    foreach inst [slice_registers $p] {
-        [dict get $groups $p] addInst $inst
-    }
-}
-foreach inst $strip_registers {
-    if {[$inst getGroup] eq "NULL"} {
-        [dict get $groups controls] addInst $inst
-    }
-}
-puts "north strip: [llength $strip_registers] soft exchange port registers, each slice's above it and the controls by the middle channel"
+# The soft exchange port registers need no region: each is tied to its pin above, and the timing-
+# driven placer keeps them in the north strip. Regions there made the placer diverge (GPL-0305/0307).
+puts "north strip: [llength $strip_registers] soft exchange port registers, [format %.1f $strip_area] um2"

@@ -12,8 +12,8 @@ set_layer_rc -layer M9 -resistance 0.01
 
 # Power at virus load, from the plan's figures: the slice row draws 2.5 W/mm2 over its own
 # area (channels included), each 256x128 buffer 3.5 mW, and the top's cells the slices' logic
-# power per cell. The top's cells are not placed yet, so their power is drawn through the tap
-# cells, which stand on every row: the north strip's share over the strip, the rest evenly.
+# power per cell. The top's cells are not placed yet, so their power is drawn evenly through the
+# tap cells, which stand on every row of the top.
 set scale 1.25
 set row_density_mw_per_um2 2.5e-3
 set slice_macros_mw 26.0
@@ -33,50 +33,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc box_um {inst} {
-    set box [$inst getBBox]
-    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
-}
-
 set row_x1 1e9
 set row_x2 -1e9
 foreach inst $slices {
-    lassign [box_um $inst] x1 y1 x2 y2
-    set row_x1 [expr {min($row_x1, $x1)}]
-    set row_x2 [expr {max($row_x2, $x2)}]
+    set box [$inst getBBox]
+    set row_x1 [expr {min($row_x1, [$box xMin] / double($dbu))}]
+    set row_x2 [expr {max($row_x2, [$box xMax] / double($dbu))}]
+    set row_height [expr {[$box getDY] / double($dbu)}]
 }
-set slice_mw [expr {$row_density_mw_per_um2 * ($row_x2 - $row_x1) * ($y2 - $y1) / [llength $slices]}]
+set slice_mw [expr {$row_density_mw_per_um2 * ($row_x2 - $row_x1) * $row_height / [llength $slices]}]
 set logic_mw [expr {$cells * ($slice_mw - $slice_macros_mw) / $slice_plan_cells}]
-
-proc master_area {master} {
-    return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
-}
-set strip_area 0.0
-set strip_bottom 1e9
-foreach group [$block getGroups] {
-    if {![string match north_strip_* [$group getName]]} continue
-    foreach inst [$group getInsts] {
-        set strip_area [expr {$strip_area + [master_area [$inst getMaster]]}]
-    }
-    set strip_box [lindex [[$group getRegion] getBoundaries] 0]
-    set strip_bottom [expr {min($strip_bottom, [$strip_box yMin] / double($dbu))}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
-    }
-}
-set strip_taps {}
-set other_taps {}
-foreach inst $taps {
-    if {[lindex [box_um $inst] 1] >= $strip_bottom} {
-        lappend strip_taps $inst
-    } else {
-        lappend other_taps $inst
-    }
-}
-set strip_mw [expr {$logic_mw * $strip_area / $cell_area}]
 
 foreach inst $slices {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $slice_mw * 1e-3}]
@@ -84,14 +50,12 @@ foreach inst $slices {
 foreach inst $buffers {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $buffer_mw * 1e-3}]
 }
-foreach group [list $strip_taps $other_taps] group_mw [list $strip_mw [expr {$logic_mw - $strip_mw}]] {
-    foreach inst $group {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $group_mw / [llength $group] * 1e-3}]
-    }
+foreach inst $taps {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $logic_mw / [llength $taps] * 1e-3}]
 }
 set total_mw [expr {[llength $slices] * $slice_mw + [llength $buffers] * $buffer_mw + $logic_mw}]
-puts [format "virus power: slices %.1f mW each, buffers %.1f mW each, top cells %.1f mW (north strip %.1f mW), total %.1f mW" \
-    $slice_mw $buffer_mw $logic_mw $strip_mw $total_mw]
+puts [format "virus power: slices %.1f mW each, buffers %.1f mW each, top cells %.1f mW, total %.1f mW" \
+    $slice_mw $buffer_mw $logic_mw $total_mw]
 
 # each rail fed at its bumps alone
 set report [open $build/ir_estimate.txt w]

@@ -51,7 +51,7 @@ been routed yet, so there is no DRC count.
      - not routed
      - 
      - top-ir-floorplan.rst
-   * - top-place
+   * - top-place, repair in the placement's session
      - xtp_top
      - placement
      - -405.0
@@ -60,4 +60,24 @@ been routed yet, so there is no DRC count.
      - 3,681
      - not routed
      - 4,800
+     - top-place.rst
+   * - top-place, RTL of d5ee786, repair in its own session
+     - xtp_top
+     - placement
+     - +4.0
+     - 0
+     - +2.2
+     - 17,423
+     - not routed
+     - 4,279
+     - top-place.rst
+   * - top-place, no north-strip region
+     - xtp_top
+     - placement
+     - +2.1
+     - 0
+     - +2.5
+     - 3,666
+     - not routed
+     - 4,369
      - top-place.rst

@@ -10,8 +10,43 @@ placement with ideal clocks.
 .. image:: xtp_top_place.png
    :width: 300
 
-Setup repair in a session of its own
-====================================
+Current RTL, no region in the north strip
+=========================================
+
+This run took the RTL of this commit through synthesis, floorplan, grid,
+bumps, scan, placement, setup repair in a session of its own and the
+floorplan check, with the stage scripts of this commit run one after another
+as the top.mk targets run them, but not through make (make would have rebuilt
+the slice in the folder another run was using). The slice views came from
+the placed slice.
+
+::
+
+   ss setup: WNS 2.1 ps, TNS 0.0 ps
+   ss hold: WNS 18.7 ps, TNS 0.0 ps
+   ff setup: WNS 215.9 ps, TNS 0.0 ps
+   ff hold: WNS 2.5 ps, TNS 0.0 ps
+   worst setup paths at ss:
+          2.1 ps    7 cells  u_soft_port.llr_select[1].skid_select_q$_DFF_P_/QN -> scan_out[41]
+         25.9 ps   10 cells  owner_group[0]$_SDFFE_PN0P_/QN -> u_slice3/soft_valid
+   cells          29242
+   LVT share 30.8%
+   RVT share 69.2%
+   SLVT share 0.0%
+   global route: usage 3.41%, overflow 3666 after 2 iterations (10 s)
+   xtp_top 5_place, mode shift
+   ss setup: WNS 769.9 ps, TNS 0.0 ps
+   soft exchange port registers: 2072, farthest 26.1 um from its pin
+   floorplan check: passed
+
+On this RTL any placement region in the north strip, and blockages over the
+channels between slices, made global placement diverge (GPL-0304 and
+GPL-0305). The floorplan now places no region there: each soft exchange port
+register is tied to its pin, and all of them land within 26 to 34 um of it.
+Stage times were 500 s for the grid, 294 s for placement and 37 s for repair.
+
+Setup repair in a session of its own, earlier RTL
+=================================================
 
 This run took the RTL of commit d5ee786 (tracker outputs not yet registered)
 through the flow of commit 9aa9e00, which repairs setup on the placed top in a
@@ -62,14 +97,14 @@ steps with repair_timing at the end of the placement's session.
 
 Its worst path is local (its cells lie within about 30 um of one another) but
 its 15 gates take 80 to 120 ps each at SS behind fanout buffers, for an arrival
-of 1,338 ps. Whether a fresh repair session closes these paths on this RTL has
-not been run. With the floorplan of commit 9aa9e00 the global placement of
+of 1,338 ps. The run at the top of this record, with repair in a fresh
+session, closes them. With the floorplan of commit 9aa9e00 the global placement of
 this RTL diverges (GPL-0304 in the scan stage's placement, GPL-0305 in the
 timing-driven one) in the north strip's regions. The scan stage now orders the
 top's chains on the initial, connectivity-only placement and gets past it, but
-the main placement still diverges, and removing the control registers' small
-region (8.7 um2 of cells, negative utilization in the placer's report) did not
-help. The cause is not found yet.
+the main placement still diverged, and removing only the control registers'
+small region (8.7 um2 of cells, negative utilization in the placer's report)
+did not help. The floorplan of this commit places no region there.
 
 History
 =======
@@ -95,10 +130,14 @@ History
    * - RTL of d5ee786, repair in a fresh session
      - +4.0 ps
      - the same-session repair saw thousands of false failures
+   * - current RTL, no north-strip region, repair in a fresh session
+     - +2.1 ps
+     - regions in the north strip made the placer diverge
 
 Not run
 =======
 
 Clock tree, routing, sign-off timing and the top's IR check on the placed
-design. The two-iteration global-route overflow (17,423) is left for the
-routing stage.
+design. The two-iteration global-route overflow (3,666 in the last run, mostly
+over the slice row, where the top has only M7) is left for the routing stage.
+A make run of the top from a clean folder has not been made on this commit.

@@ -18,6 +18,7 @@ set slice_channel_um 10.0
 set side_margin_um 30.0
 set core_margin_um 2.16
 set north_strip_density 0.45
+set north_strip_min_um 15.0
 set north_strip_max_um 40.0
 set top_utilization 0.35
 set macro_halo_um 2.0

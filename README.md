@@ -32,8 +32,8 @@ commit 6144c3e, whose RTL is that of this commit.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C, WNS no worse than about -50 ps at placement | WNS +151.5 ps, TNS 0 (func); shift +4,543 ps | slice-place |
-| clock, top | the same | WNS +4.0 ps, TNS 0 (func), shift +581.4 ps, on the RTL of commit d5ee786; the RTL at the figures' commit is not yet placed with this flow | top-place |
-| hold at placement | met at SS and FF after hold repair | slice +14.6 ps SS, -8.7 ps FF (macro pins, no hold repair yet); top +18.1 ps SS, +2.2 ps FF | slice-place, top-place |
+| clock, top | the same | WNS +2.1 ps, TNS 0 (func); shift +769.9 ps | top-place |
+| hold at placement | met at SS and FF after hold repair | slice +14.6 ps SS, -8.7 ps FF (macro pins, no hold repair yet); top +18.7 ps SS, +2.5 ps FF | slice-place, top-place |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
@@ -42,7 +42,7 @@ commit 6144c3e, whose RTL is that of this commit.
 | SLVT share | at most 25% per level | slice 0%, top 0% | slice-place, top-place |
 | slice outline | 1:2 at 53% utilization | 80.03 x 160.65 um, 28.3% | slice-place |
 | top outline | about 1.3:1, channels at most 12 um | 463.10 x 356.13 um (1.30:1), channels 9.8 to 10.3 um | top-place |
-| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 11,685, top 28,548, total 75,288 | slice-place, top-place |
+| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 11,685, top 29,242, total 75,982 | slice-place, top-place |
 | macros | 34 | 32 in the slices, 2 at the top | slice-place, top-place |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 19 of 338 to 339 on clk and 1 of 55 on pclk | slice-place, top-place |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.5%, slice 0.5%) | top floorplan estimate VDD 1.97%, VSS 1.73% (estimate); slice not run | top-ir-floorplan |
@@ -50,11 +50,10 @@ commit 6144c3e, whose RTL is that of this commit.
 
 Closed: the specification and review table, the reference model, the RTL of
 both levels, the testbench with mutants, the constraints of both modes, the
-slice's flow through placement, and CI. Open, each with its figure in
-signoff/pending: the slice's utilization, the top's placement on the current
-RTL (its global placement diverges in the north strip's regions; the RTL of
-commit d5ee786 placed at +4.0 ps), the top's floorplan check (one
-soft port register 71.9 um from its pin), and the top's cell count against the
+flow through placement of both levels, and CI. The top's figures come from
+its stage scripts run in order on this commit's files, not from a make run
+from a clean folder, which has not been made. Open, each with its figure in
+signoff/pending: the slice's utilization and the top's cell count against the
 plan's estimate. Clock tree, routing, GDS and a whole sign-off run have not
 been done.
 
