@@ -24,11 +24,26 @@ SLICE_FLOORPLAN := $(call slice_stamp,floorplan,$(SLICE_SYNTH))
 SLICE_PDN := $(call slice_stamp,pdn,$(SLICE_FLOORPLAN))
 SLICE_SCAN := $(call slice_stamp,scan,$(SLICE_PDN))
 SLICE_PLACE := $(call slice_stamp,place,$(SLICE_SCAN))
+SLICE_CTS := $(call slice_stamp,cts,$(SLICE_PLACE))
+SLICE_GRT := $(call slice_stamp,grt,$(SLICE_CTS))
+SLICE_ROUTE := $(call slice_stamp,route,$(SLICE_GRT))
+SLICE_ECO := $(call slice_stamp,eco,$(SLICE_ROUTE))
+SLICE_FINAL := $(call slice_stamp,final,$(SLICE_ECO))
+SLICE_GDS := $(call slice_stamp,gds,$(SLICE_FINAL))
 SLICE_REPORT := $(call slice_stamp,report,$(SLICE_PLACE))
+SLICE_FINAL_REPORT := $(call slice_stamp,final_report,$(SLICE_FINAL))
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-report slice-check slice-early
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-final-report
 
-slice: slice-report slice-check
+slice: slice-gds slice-final-report slice-check
+slice-cts: $(SLICE_CTS)
+slice-grt: $(SLICE_GRT)
+slice-route: $(SLICE_ROUTE)
+slice-eco: $(SLICE_ECO)
+slice-final: $(SLICE_FINAL)
+slice-gds: $(SLICE_GDS)
+slice-final-report: $(SLICE_FINAL_REPORT)
 slice-synth: $(SLICE_SYNTH)
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-pdn: $(SLICE_PDN)
@@ -62,6 +77,37 @@ $(SLICE_SCAN): $(SLICE_PDN)
 $(SLICE_PLACE): $(SLICE_SCAN)
 	$(call run_stage,5_place,openroad -exit flow/place.tcl)
 	$(call slice_done,place)
+
+$(SLICE_CTS): $(SLICE_PLACE)
+	$(call run_stage,6_cts,openroad -exit flow/cts.tcl)
+	$(call slice_done,cts)
+
+$(SLICE_GRT): $(SLICE_CTS)
+	$(call run_stage,7_grt,openroad -exit flow/global_route.tcl)
+	$(call slice_done,grt)
+
+$(SLICE_ROUTE): $(SLICE_GRT)
+	$(call run_stage,8_route,openroad -exit flow/detail_route.tcl)
+	$(call slice_done,route)
+
+# the last setup and hold misses, mended on the routed database
+$(SLICE_ECO): $(SLICE_ROUTE)
+	$(call run_stage,8_eco,openroad -exit flow/eco.tcl)
+	$(call slice_done,eco)
+
+$(SLICE_FINAL): $(SLICE_ECO)
+	$(call run_stage,9_final,openroad -exit flow/final.tcl)
+	$(call slice_done,final)
+
+# the layout, from the final DEF and the cell libraries' own
+$(SLICE_GDS): $(SLICE_FINAL)
+	$(call run_stage,9_gds,tclsh flow/gds.tcl)
+	$(call slice_done,gds)
+
+$(SLICE_FINAL_REPORT): $(SLICE_FINAL)
+	$(call run_stage,9_report_func,REPORT_STAGE=9_final SIGNOFF_MODE=func openroad -exit flow/report.tcl)
+	$(call run_stage,9_report_shift,REPORT_STAGE=9_final SIGNOFF_MODE=shift openroad -exit flow/report.tcl)
+	$(call slice_done,final_report)
 
 $(SLICE_REPORT): $(SLICE_PLACE)
 	$(call run_stage,6_report_func,SIGNOFF_MODE=func openroad -exit flow/report.tcl)
@@ -102,9 +148,9 @@ slice-design-check: $(SLICE_PLACE)
 FUNCTION := build/function
 .PHONY: top-function slice-function unit docs
 top-function:
-	signoff run signoff/xtp_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(FUNCTION)/xtp_top
+	signoff run signoff/xtp_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out $(FUNCTION)/xtp_top
 slice-function:
-	signoff run signoff/xtp_slice.toml -j $(NUM_THREADS) --only lock,design,bench --out $(FUNCTION)/xtp_slice
+	signoff run signoff/xtp_slice.toml -j $(NUM_THREADS) --only lock,design,bench,coverage --out $(FUNCTION)/xtp_slice
 
 # the slice's own unit bench at both lane counts
 unit:
@@ -122,3 +168,61 @@ top-early-synth: $(TOP_SYNTH)
 .PHONY: ci
 ci:
 	bash tests/ci.sh docs unit top-function slice-function slice-check slice-design-check slice-early top-early-synth
+
+# sign-off: both levels to GDS, the command on each, then the project's own checks
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	bash tests/ci.sh signoff-slice signoff-top $(OWN_CHECKS)
+
+signoff-slice: slice
+	signoff run signoff/$(SLICE).toml -j $(NUM_THREADS)
+
+signoff-top: top slice
+	signoff run signoff/$(TOP).toml -j $(NUM_THREADS)
+
+# own checks on the final netlists: a shift through every chain and four-state values after reset,
+# each seen to fail on a damaged copy
+OWN_CHECKS := scan-shift four-state flat-timing targets
+.PHONY: $(OWN_CHECKS)
+scan-shift: $(SLICE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/scan_shift
+	bash tests/signoff/scan_shift.sh slice top --out build/scan_shift
+	! bash tests/signoff/scan_shift.sh slice --case tests/cases/scan_shift_swapped_hops.tcl \
+	    --out build/scan_shift/swapped_hops > build/scan_shift/swapped_hops.log 2>&1
+	grep -q "^error: chain on scan_in\[0\], flop [12] (" build/scan_shift/swapped_hops.log
+	! bash tests/signoff/scan_shift.sh slice --case tests/cases/scan_shift_cut_chain.tcl \
+	    --out build/scan_shift/cut_chain > build/scan_shift/cut_chain.log 2>&1
+	grep -q "^error: scan_out\[0\] differs" build/scan_shift/cut_chain.log
+
+four-state: $(SLICE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/four_state
+	bash tests/signoff/four_state.sh rtl netlist --out build/four_state
+	! bash tests/signoff/four_state.sh rtl --case tests/cases/four_state_output_resets.tcl \
+	    --out build/four_state/output_resets > build/four_state/output_resets.log 2>&1
+	grep -q "^error: rb_last is x" build/four_state/output_resets.log
+	grep -q "^error: sx_ext_valid is 1 at .* in reset" build/four_state/output_resets.log
+
+# flat timing across both levels in sta, and the targets that sign-off does not measure
+flat-timing: $(SLICE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/measure
+	bash tests/signoff/flat_timing.sh
+	! CASE=tests/cases/flat_timing_short_period.tcl MODES=func CORNERS=ss OUT=build/measure/flat_timing_bad \
+	    bash tests/signoff/flat_timing.sh > build/measure/flat_timing_bad.log 2>&1
+	grep -q "^FAIL: setup WNS -" build/measure/flat_timing_bad.log
+	grep -q "^FAIL: hold WNS -" build/measure/flat_timing_bad.log
+
+targets: $(SLICE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/measure
+	bash tests/signoff/targets.sh
+	! CASE=tests/cases/targets_damaged_top.tcl LEVELS=xtp_top CHECKS="floorplan cells" OUT=build/measure/targets_damaged_top \
+	    bash tests/signoff/targets.sh > build/measure/targets_damaged_top.log 2>&1
+	grep -q "^xtp_top aspect: .*: FAIL" build/measure/targets_damaged_top.log
+	grep -q "^xtp_top channel u_slice2 to u_slice3: .*: FAIL" build/measure/targets_damaged_top.log
+	grep -q "^xtp_top SLVT share: .*: FAIL" build/measure/targets_damaged_top.log
+	! CASE=tests/cases/targets_damaged_slice.tcl CHECKS="floorplan cells ir" OUT=build/measure/targets_damaged_slice \
+	    bash tests/signoff/targets.sh > build/measure/targets_damaged_slice.log 2>&1
+	grep -q "^xtp_slice aspect: .*: FAIL" build/measure/targets_damaged_slice.log
+	grep -q "^xtp_slice SLVT share: .*: FAIL" build/measure/targets_damaged_slice.log
+	grep -q "^xtp_slice IR drop VDD: .*: FAIL" build/measure/targets_damaged_slice.log
+	grep -q "^xtp_top IR drop VDD of both levels: .*: FAIL" build/measure/targets_damaged_slice.log

@@ -34,7 +34,7 @@ by BUFx4_ASAP7_75t_L and outputs carry 10 fF.
 While a domain is in reset, its ready, valid and acknowledge outputs are low.
 From the end of a reset on, every output is defined except the data buses
 (sx_ext_data, rb_data and reg_rdata), which are defined only while their valid
-or reg_ack is high.
+or reg_ack is high, and scan_out, which is defined only in shift mode.
 
 
 Ports of xtp_top

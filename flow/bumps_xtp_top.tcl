@@ -56,6 +56,7 @@ foreach net {VDD VSS} shift [list 0.0 $bump_offset_um] {
 
 # sign-off sources
 set toml [open $build/bumps.toml w]
+puts $toml "# the bump feed points of the top's grid, written by flow/bumps_xtp_top.tcl (make top-bumps)"
 puts $toml "\[power.sources\]"
 foreach net {VDD VSS} {
     set rows [lmap point [dict get $points $net] {format {["M9", %.3f, %.3f]} {*}$point}]

@@ -50,3 +50,18 @@ proc set_layers {} {
 proc stage_time {name start} {
     puts [format "stage %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
+
+# The scan enable is left free in the flow, although each sign-off mode holds it, so that its
+# net is buffered and the shift paths get hold repair. The enable's own setup paths are not
+# timed then: in func scan_en is held low, and shift runs at a tenth of the clock.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    if {[llength $gates]} {
+        set_false_path -to [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    }
+    set flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+    if {[llength $flops]} {
+        set_false_path -setup -to [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+    }
+}

@@ -5,7 +5,7 @@ source $settings
 set common [list $settings flow/platform.tcl flow/common.tcl]
 switch $stage {
     synth {
-        set files [concat flow/platform.tcl flow/synth.tcl $rtl_files]
+        set files [concat flow/platform.tcl flow/synth.tcl $rtl_files [lmap block $blocks {expr {"rtl/$block.v"}}]]
 
         # synthesis reads few settings, so only their values count
         set values [list $design $rtl_files $macros $blocks $flavors $synth_clock_ps]
@@ -22,7 +22,25 @@ switch $stage {
     place {
         set files [concat $common flow/place.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
-    report {
+    cts {
+        set files [concat $common flow/cts.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+    }
+    grt {
+        set files [concat $common flow/global_route.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+    }
+    route {
+        set files [concat $common flow/detail_route.tcl]
+    }
+    eco {
+        set files [concat $common flow/eco.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+    }
+    final {
+        set files [concat $common flow/final.tcl]
+    }
+    gds {
+        set files [concat $common flow/stream.py]
+    }
+    report - final_report {
         set files [concat $common flow/report.tcl flow/picture.py $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     default {

@@ -6,9 +6,7 @@ set block [ord::get_db_block]
 read_constraints
 set_layers
 
-# The scan enable is left free here, although each sign-off mode holds it, so that its net is
-# buffered and the shift paths are seen by the repairs.
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 
 # one tie cell for each constant pin
 set suffix [cell_suffix [lindex $flavors 0]]

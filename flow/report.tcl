@@ -13,10 +13,16 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports $scan_enable_port]
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 }
-estimate_parasitics -placement
+if {$stage eq "9_final"} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/9_final.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out [open $build/6_report_$mode.txt w]
+set out [open $build/${stage}_report_$mode.txt w]
 
 proc line {text} {
     puts $::out $text
@@ -50,9 +56,9 @@ foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 10 
     line [format "  %8s ps  %3d cells  %s -> %s" [format %.1f [get_property $path slack]] $cells \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1 > $build/6_paths_$mode.txt
-report_checks -path_delay min -scenes ff -fields {fanout capacitance slew} -digits 1 >> $build/6_paths_$mode.txt
-report_check_types -violators -max_slew -max_capacitance -max_fanout >> $build/6_paths_$mode.txt
+report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1 > $build/${stage}_paths_$mode.txt
+report_checks -path_delay min -scenes ff -fields {fanout capacitance slew} -digits 1 >> $build/${stage}_paths_$mode.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout >> $build/${stage}_paths_$mode.txt
 
 if {$mode ne "func"} {
     close $out
@@ -108,13 +114,15 @@ foreach flavor {LVT RVT SLVT} {
 }
 
 # congestion: a short global route and its overflow
-set routed [clock milliseconds]
-tee -variable route_log {global_route -allow_congestion -congestion_iterations 2 -verbose}
-regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow
-line "global route: usage $usage%, overflow $overflow after 2 iterations ([expr {([clock milliseconds] - $routed) / 1000}] s)"
+if {$stage eq "5_place"} {
+    set routed [clock milliseconds]
+    tee -variable route_log {global_route -allow_congestion -congestion_iterations 2 -verbose}
+    regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow
+    line "global route: usage $usage%, overflow $overflow after 2 iterations ([expr {([clock milliseconds] - $routed) / 1000}] s)"
+}
 
 # layout picture
-set boxes [open $build/6_picture.txt w]
+set boxes [open $build/${stage}_picture.txt w]
 proc box {kind rect} {
     puts $::boxes [format "%s %.3f %.3f %.3f %.3f" $kind {*}[lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
         expr {double($value) / $::dbu}
@@ -144,7 +152,7 @@ foreach bterm [$block getBTerms] {
 }
 close $boxes
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python flow/picture.py $build/6_picture.txt $build/6_layout.png
+exec $python flow/picture.py $build/${stage}_picture.txt $build/${stage}_layout.png
 
 close $out
 stage_time report $start

@@ -11,8 +11,9 @@ foreach lib $libs {
 foreach lib [macro_libs $macros] {
     read_liberty -lib $lib
 }
+# a hardened block is a black box with its RTL's ports, so that synthesis waits for no view
 foreach block $blocks {
-    read_liberty -lib build/$block/$block.lib
+    read_verilog -lib rtl/$block.v
 }
 
 # design

@@ -299,9 +299,19 @@ xtp_clock_gate u_ext_gate (
 
 always @(posedge ext_clk) begin
     sx_ext_data <= slice_ext_data;
-    sx_ext_group <= tag_group_q[7:6];
-    sx_ext_slot <= tag_slot_q[3];
-    sx_ext_beat <= tag_beat_q[27:21];
+end
+
+// the tags are cleared by reset, unlike the data beside them
+always @(posedge clk) begin
+    if (!port_rst_n) begin
+        sx_ext_group <= 2'd0;
+        sx_ext_slot <= 1'b0;
+        sx_ext_beat <= 7'd0;
+    end else if (tag_valid_q[3]) begin
+        sx_ext_group <= tag_group_q[7:6];
+        sx_ext_slot <= tag_slot_q[3];
+        sx_ext_beat <= tag_beat_q[27:21];
+    end
 end
 
 // events

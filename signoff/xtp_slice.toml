@@ -24,6 +24,12 @@ name = "shift"
 sdc = ["constraints/xtp_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# the lane count is a build parameter, read by the top's ID register
+[[allow]]
+what = "constant_output"
+names = ["soft_lanes"]
+reason = "soft_lanes carries SOFT_LANES, which is fixed when the slice is built, to the top's ID register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -32,6 +38,8 @@ reason = "the scan stage swaps every flop for its scan twin and stitches the cha
 
 [files]
 synth = "build/xtp_slice/1_synth.v"
+odb = "build/xtp_slice/9_final.odb"
+gds = "build/xtp_slice/xtp_slice.gds"
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]

@@ -14,7 +14,7 @@ set floorplan_script flow/floorplan_xtp_slice.tcl
 set utilization 0.53
 set aspect_ratio 2.0
 set soft_band_um 10.0
-set soft_channel_min_um 13.5
+set soft_channel_min_um 22.0
 set macro_halo_um 1.0
 set syndrome_channel_um 12.0
 set channel_density 70
@@ -41,6 +41,13 @@ set top_layer M6
 set place_density 0.62
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+
+# clock tree and routing
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin_ps 10
+set route_adjustments {M2-M4 0.15 M5-M6 0.05}
 
 # run
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]

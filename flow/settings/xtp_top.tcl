@@ -46,5 +46,12 @@ set place_density 0.55
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
+# clock tree and routing
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin_ps 10
+set route_adjustments {M2-M4 0.15 M5-M7 0.05}
+
 # run
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
