@@ -92,11 +92,13 @@ $(SLICE_ROUTE): $(SLICE_GRT)
 
 # the last setup and hold misses, mended on the routed database
 $(SLICE_ECO): $(SLICE_ROUTE)
+	$(call run_stage,8_extract,EXTRACT_STAGE=8_route openroad -exit flow/extract.tcl)
 	$(call run_stage,8_eco,openroad -exit flow/eco.tcl)
 	$(call slice_done,eco)
 
 $(SLICE_FINAL): $(SLICE_ECO)
 	$(call run_stage,9_final,openroad -exit flow/final.tcl)
+	$(call run_stage,9_extract,EXTRACT_STAGE=9_final openroad -exit flow/extract.tcl)
 	$(call slice_done,final)
 
 # the layout, from the final DEF and the cell libraries' own

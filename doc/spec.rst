@@ -814,35 +814,38 @@ Sizes and margins
      - Derivation
    * - slice width
      - Two columns of 64x256 macros, each 33.25 um wide, leave a central
-       channel of 13.5 um in a slice 80 um wide. The 12 um limit applies to
-       the channels between slices, and this channel holds logic.
+       channel of 22 um in a slice 88.5 um wide. The 12 um limit applies to
+       the channels between slices, and this channel holds logic. A channel
+       of 13.5 um overflowed in global routing at its mouth under the north
+       band, where the 512 soft data bits enter it.
    * - slice height
-     - 1:2 gives 160 um. The macro columns take 2 x 46.8 = 93.6 um under the
-       north band of 10 um, which leaves 56.4 um in the south for the 128x64
-       macros (8.36 x 33.6 um) and the syndrome logic.
+     - 1:2 gives 177.66 um with the two edge rows. The macro columns take
+       2 x 46.8 = 93.6 um under the north band of 10 um, which leaves about
+       73 um in the south for the 128x64 macros (8.36 x 33.6 um) and the
+       syndrome logic.
    * - slice cell area
      - The macros take 4 x 1,556.1 + 4 x 280.9 = 7,348 um2 of the
-       12,800 um2 core, which leaves 5,452 um2. At 53% this holds 2,890 um2
-       of cells, or 0.15 um2 a cell on average at the cell budget.
+       15,676 um2 core, which leaves 8,328 um2. At 53% this would hold
+       4,414 um2 of cells, against the 1,872 um2 of the routed slice, so the
+       utilization target is not met while the macros set the outline.
    * - central channel
-     - 13.5 x 93.6 um = 1,263.6 um2. It holds the hold buffers of the
+     - 22 x 93.6 um = 2,059 um2. It holds the hold buffers of the
        1,056 inputs of the four 64x256 macros (264 each) and the lanes, while
        the soft port registers go to the north band.
    * - slice north pins
-     - 528 soft pins on 80 um, one per 0.15 um, which is three M5 tracks of
-       0.048 um a pin.
+     - 528 soft pins on 88.5 um, one per 0.17 um, which is more than three
+       M5 tracks of 0.048 um a pin.
    * - top width and height
-     - Four slices and three channels take 4 x 80 + 3 x 12 = 356 um. The
-       first estimate of the top is about 430 x 330 um, which is 1.30:1.
+     - Four slices and three channels of 10 um take 4 x 88.5 + 3 x 10 =
+       384 um. With the side margins the top is 485.1 x 373.1 um, which is
+       1.30:1.
    * - top north pins
      - 2,072 soft exchange pins. The 512 data pins of each slice lie in the
-       80 um above it.
+       88.5 um above it.
    * - top east macros
-     - Below a north strip of about 40 um and the slice row,
-       330 - 40 - 160 = 130 um remain, and the two 256x128 macros stacked
-       take 2 x 84 = 168 um. The upper one reaches
-       into the east margin beside the slice row, which is 37 um wide against
-       its 16.72 um.
+     - Below a north strip of 15 um and the slice row,
+       373 - 15 - 178 = 180 um remain, and the two 256x128 macros stacked
+       take 2 x 84 = 168 um.
    * - soft exchange
      - 1,000 - 650 - 30 = 320 ps from the pin to the first flop, setup
        included. The same holds from the output register's clock to the pin.

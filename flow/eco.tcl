@@ -9,12 +9,10 @@ read_constraints
 set_layers
 free_scan_enable
 
-proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build/8_eco.spef
+# parasitics of the routed wires, extracted in a session of their own
+proc read_parasitics {} {
     foreach corner {ss ff} {
-        read_spef -corner $corner $::build/8_eco.spef
+        read_spef -corner $corner $::build/8_route.spef
     }
 }
 
@@ -23,7 +21,7 @@ proc report {label} {
         [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
 
-extract
+read_parasitics
 report routed
 
 # setup: cells on failing paths go to the faster flavour, whose layout has the same footprint,
@@ -55,9 +53,7 @@ report "after the flavour swap"
 # every net again (291,734 markers at 30%), so the misses that remain are listed open.
 foreach mode {func shift} {
     read_constraints $mode
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build/8_eco.spef
-    }
+    read_parasitics
     report "$mode after the flavour swap"
 }
 

@@ -4,7 +4,7 @@ set start [clock milliseconds]
 load_stage 8_eco.odb
 set block [ord::get_db_block]
 
-# database, DEF and netlist before extraction, which drops the router's patches
+# database, DEF and netlists; the parasitics come from a session of their own
 write_db $build/9_final.odb
 write_def $build/9_final.def
 set physical {}
@@ -18,7 +18,4 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build/9_final.v
 write_verilog -include_pwr_gnd $build/9_final_power.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_final.spef
 stage_time final $start

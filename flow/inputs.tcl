@@ -32,10 +32,10 @@ switch $stage {
         set files [concat $common flow/detail_route.tcl]
     }
     eco {
-        set files [concat $common flow/eco.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+        set files [concat $common flow/eco.tcl flow/extract.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     final {
-        set files [concat $common flow/final.tcl]
+        set files [concat $common flow/final.tcl flow/extract.tcl]
     }
     gds {
         set files [concat $common flow/stream.py]

@@ -117,11 +117,13 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(call top_done,route)
 
 $(TOP_ECO): $(TOP_ROUTE)
+	$(call run_top,8_extract,EXTRACT_STAGE=8_route openroad -exit flow/extract.tcl)
 	$(call run_top,8_eco,openroad -exit flow/eco.tcl)
 	$(call top_done,eco)
 
 $(TOP_FINAL): $(TOP_ECO)
 	$(call run_top,9_final,openroad -exit flow/final.tcl)
+	$(call run_top,9_extract,EXTRACT_STAGE=9_final openroad -exit flow/extract.tcl)
 	$(call top_done,final)
 
 $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS)
