@@ -27,9 +27,9 @@ Findings of the plan's review
        the two writes, so the update of word 0 is lost.
      - high
      - Each 128x64 macro has its own forwarding register and compare.
-     - To be added, with this sequence in both stream orders. The macro
-       model's X on a read and write of one word makes a missed forward
-       visible.
+     - +test=hard, with this sequence in both stream orders on four pairs
+       of group slots. The macro model's X on a read and write of one word
+       makes a missed forward visible.
    * - 2
      - The pass figures were defined as the gap between the first beats of
        consecutive passes. With update and extrinsic passes alternating, the
@@ -123,10 +123,10 @@ Findings of the plan's review
        virus power and 3.0% at 1.25 times. The M7 to M9 straps are denser over
        the slice row, and the drop is estimated on the floorplan before
        placement.
-     - +test=workload gives the activity for the IR check at both levels.
-       The top's floorplan estimate with the bump sources is the make target
-       top-ir. Sign-off ir and the per-rail report at 1.25 times virus power
-       come with the routed levels.
+     - +test=workload gives the activity for sign-off's ir check at both
+       levels, and make targets reports the worst drop per rail at 1.25 times
+       virus power. The slice misses its 0.4% (0.86% VDD and 0.90% VSS at a
+       128x64 macro in run slice-route), which stands open.
    * - 10
      - The cell settings of the sign-off, twice the estimates, were read by
        its size check as the planned sizes, so the check allowed three times
@@ -140,13 +140,14 @@ Findings of the plan's review
    * - 11
      - The slice's central channel, 13.5 by 93.6 um, could not hold the soft
        port registers, the hold buffers of the 1,056 inputs of the 64x256
-       macros and the lanes. It would have reached about 75% density.
+       macros and the lanes. It would have reached about 75% density, and
+       in run slice-route its mouth overflowed in global routing.
      - medium
      - The soft input and output registers lie in a band about 10 um deep
-       along the slice's north edge. The channel keeps the hold buffers and
-       the lanes under a density limit.
-     - The slice's placement picture and global-route congestion, in the
-       run records.
+       along the slice's north edge. The channel is 22 um wide and keeps the
+       hold buffers and the lanes under a density limit.
+     - The slice's layout picture and global-route overflow (129 after ten
+       iterations), in run slice-route.
    * - 12
      - A failed sector declared by a single beat put paired streams one word
        apart, so the partner stream lost a cycle at every declaration and

@@ -878,9 +878,8 @@ Sizes and margins
        flops of pclk, and the top has 20 chain ports (scan_in and scan_out
        bits 40 to 59) beside the slices' 40.
 
-The following figures are set after the first synthesis: the value of
-SOFT_LANES, the cell count of each level, and the final outlines of the slice
-and the top. Until then the outlines above are first estimates.
+SOFT_LANES is 64. The outlines above are those of the first pass through
+layout, and the cell counts of each level are in the run records.
 
 
 Targets
@@ -937,3 +936,11 @@ run.
        one at which its extrinsic beat is sampled with sx_ext_valid.
    * - soft_lanes
      - SOFT_LANES as read from the ID register.
+
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 4e46b03. A later change to it needs
+a reason from a report, a review finding or a failing test, and the run record
+that gives the reason names the change.

@@ -3,10 +3,11 @@ Runs
 ====
 
 Each row is a run that reached the stage named, at NUM_THREADS = 8. Timing is
-at the SS corner in func mode with ideal clocks and placement parasitics until
-the clock tree is built; hold is the worse of SS and FF. Overflow is the
-global-route overflow after two iterations at the report stage. No run has
-been routed yet, so there is no DRC count.
+at the SS corner in func mode, with ideal clocks and placement parasitics at
+placement and with extracted parasitics once routed; hold is the worse of SS
+and FF. Overflow is the global-route overflow, after two iterations at
+placement and after ten in the routing stage. DRC counts the router's checker
+markers in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,13 @@ been routed yet, so there is no DRC count.
      - not routed
      - 4,369
      - top-place.rst
+   * - slice-route
+     - xtp_slice
+     - GDS and sign-off
+     - +36.9
+     - 0
+     - -3.8
+     - 129
+     - 2
+     - 1,872
+     - slice-route.rst

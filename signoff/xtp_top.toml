@@ -1,6 +1,9 @@
 include = ["signoff/xtp_top.limits.toml", "signoff/xtp_top.bumps.toml"]
 design = "designs/xtp_top.json"
 
+# the top holds about 34,000 cells and four hardened slices, so every tool gets more time
+patience = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
