@@ -92,3 +92,13 @@ markers in sign-off.
      - 2
      - 1,872
      - slice-route.rst
+   * - top-route
+     - xtp_top
+     - global routing
+     - -191.8
+     - -7,787
+     - -142.9
+     - 0
+     - routing
+     - 
+     - top-route.rst

@@ -83,8 +83,15 @@ Results
      - +40.1 ps at SS and +15.0 ps at FF in both modes (own report); -3.8 ps at FF on one scan hop in sign-off
    * - wire
      - 162,223 um, 166,253 vias
-   * - clock insertion (from the routed database, SS)
-     - 258.5 / 277.6 / 357.7 ps min / mean / max at the registers
+   * - clock insertion (tests/signoff/targets.sh on 9_final)
+     - SS 258.5 / 277.6 / 357.7 ps and FF 152.6 / 165.6 / 238.7 ps min /
+       mean / max at the 1,733 registers; port registers -19.1 to +80.1 ps
+       from the mean at SS
+   * - power (sign-off, +test=workload)
+     - 64.3 mW
+   * - static IR drop at 1.25 times that power (tests/signoff/targets.sh)
+     - VDD 1.07%, VSS 1.12% at u_syndrome.macro[0], against the slice's
+       0.5% share of 3%
 
 The worst setup paths are the soft input handshake into soft_ready and
 soft_wait_q (15 cells from the soft_valid pin) and the syndrome read select

@@ -10,72 +10,73 @@ xtp_slice, with 34 SRAM macros in all. The specification is doc/spec.rst, the
 ports and registers are doc/interface.rst, and the plan's review is
 doc/design_review.rst.
 
-<img src="runs/xtp_slice_place.png" width="160" alt="xtp_slice placed">
+<img src="runs/xtp_slice_final.png" width="160" alt="xtp_slice routed">
 
-*xtp_slice after placement: the four 64x256 state macros in two columns with
-the soft lanes in the channel between them, the soft port registers along the
-north edge, the four 128x64 syndrome macros in the south part.*
+*xtp_slice as routed: the four 64x256 state macros in two columns with the
+soft lanes in the 22 um channel between them, the soft port registers along
+the north edge, the four 128x64 syndrome macros in the south part.*
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the top-level
-testbench are complete, and both levels are placed at full size. Clock tree,
-routing, GDS and a whole sign-off run are the next stage of work, so the
-timing figures below are at placement with ideal clocks.
+The design is not signed off. The slice has been taken through the first
+full pass (clock tree, routing, GDS and the whole sign-off run), whose misses
+stand in signoff/pending with their figures and causes. The top has been
+taken through its clock tree and global routing in the same pass, on the
+routed slice's views; its detailed routing, GDS and sign-off run are the
+open part of the pass. The RTL is frozen at commit 4e46b03; a later change
+needs a reason from a report, a review finding or a failing test.
 
-The figures come from the runs named, recorded under runs/. The slice's
-figures were reproduced exactly by `make slice-report` on a clean clone of
-commit 6144c3e. The bench and mutant figures are from
-`signoff run signoff/xtp_top.toml --only lock,design,bench,mutants` in CI on
-commit 6144c3e, whose RTL is that of this commit.
+The figures come from the runs named, recorded under runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS 0.63 V 100 C, WNS no worse than about -50 ps at placement | WNS +151.5 ps, TNS 0 (func); shift +4,543 ps | slice-place |
-| clock, top | the same | WNS +2.1 ps, TNS 0 (func); shift +769.9 ps | top-place |
-| hold at placement | met at SS and FF after hold repair | slice +14.6 ps SS, -8.7 ps FF (macro pins, no hold repair yet); top +18.7 ps SS, +2.5 ps FF | slice-place, top-place |
+| clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | WNS +36.9 ps (func), +2,700 ps (shift), extracted | slice-route |
+| clock, top | the same | WNS +4.0 ps at placement; -157.0 ps after the tree, -191.8 ps at global route (placement and global-route parasitics) | top-route |
+| hold | met at SS and FF | slice -3.8 ps at FF on one scan hop (sign-off); top -138.3 ps after the tree | slice-route, top-route |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 254 x 64 = 16,256 | bench, +test=workload |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | bench |
-| SLVT share | at most 25% per level | slice 0%, top 0% | slice-place, top-place |
-| slice outline | 1:2 at 53% utilization | 80.03 x 160.65 um, 28.3% | slice-place |
-| top outline | about 1.3:1, channels at most 12 um | 463.10 x 356.13 um (1.30:1), channels 9.8 to 10.3 um | top-place |
-| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 11,685, top 29,242, total 75,982 | slice-place, top-place |
-| macros | 34 | 32 in the slices, 2 at the top | slice-place, top-place |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 19 of 338 to 339 on clk and 1 of 55 on pclk | slice-place, top-place |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.5%, slice 0.5%) | top floorplan estimate VDD 1.97%, VSS 1.73% (estimate); slice not run | top-ir-floorplan |
-| timing, DRC, LVS sign-off | SIGNOFF PASS at both levels | not run | |
-
-Closed: the specification and review table, the reference model, the RTL of
-both levels, the testbench with mutants, the constraints of both modes, the
-flow through placement of both levels, and CI. The top's figures come from
-its stage scripts run in order on this commit's files, not from a make run
-from a clean folder, which has not been made. Open, each with its figure in
-signoff/pending: the slice's utilization and the top's cell count against the
-plan's estimate. Clock tree, routing, GDS and a whole sign-off run have not
-been done.
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 (make top-function on the RTL of 4e46b03); slice 27 of 30 and 17 of 20 | top-function, slice-route |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
+| SLVT share | at most 25% per level | slice 0%, top 0% | slice-route, top-route |
+| slice outline | 1:2 at 53% utilization | 88.51 x 177.66 um, 22.5% | slice-route |
+| top outline | about 1.3:1, channels at most 12 um | 485.14 x 373.14 um (1.30:1), channels 9.99 um | top-route |
+| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 15,629 routed; top 29,274 placed, so 91,790 in all | slice-route, top-route |
+| macros | 34 | 32 in the slices, 2 at the top | slice-route |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (shift simulation passes); top 16 of 338 and 3 of 339 on clk, 1 of 55 on pclk | slice-route, top-route |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice 0.86% VDD, 0.90% VSS at virus power in sign-off; 1.07% and 1.12% at 1.25 times | slice-route |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN: 22 checks pass, 5 open in signoff/pending; top not run yet | slice-route |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the documents'
-rendering check, the slice's unit bench, the top-level bench with mutants
-(`signoff run --only lock,design,bench,mutants`), the slice's bench where it
-stands in the top, the slice flow through placement with its floorplan,
-constraint, macro and supply checks, and `signoff run --early` on the placed
-slice and the synthesized top. It ends on a line `N passed, N failed`.
+rendering check, the slice's unit bench, the top-level bench with mutants and
+coverage (`signoff run --only lock,design,bench,mutants,coverage`), the
+slice's bench and coverage where it stands in the top, the slice flow through
+placement with its floorplan, constraint, macro and supply checks, and
+`signoff run --early` on the placed slice and the synthesized top. It ends on
+a line `N passed, N failed`.
 
 | command | what it does |
 |---|---|
-| `make slice` | xtp_slice from RTL through placement, with reports and its floorplan check |
-| `make top` | slice views, xtp_top through placement, the floorplan IR estimate and the top's floorplan check |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then the own checks below |
+| `make slice` | xtp_slice from RTL to GDS, with reports and its floorplan check |
+| `make top` | the slice's views, xtp_top from RTL to GDS, the floorplan IR estimate and the floorplan check |
+| `make scan-shift` | a shift through every scan chain of both levels' final netlists (Icarus) |
+| `make four-state` | four-state simulation of the top (RTL and final netlists) in which no control output is unknown after reset |
+| `make flat-timing` | flat timing across both levels in sta, both modes, SS and FF, with extracted parasitics |
+| `make targets` | slice utilization, aspect ratios, channels, SLVT share, insertion delay and port-register skew, and the worst static IR drop per rail per level at 1.25 times virus power |
 | `make slice-early`, `make top-early` | `signoff run --early` on each placed level |
-| `make top-function` | the top-level bench and mutants through `signoff` |
+| `make top-function` | the top-level bench, mutants and coverage through `signoff` |
 
-Stages rerun when the content of their inputs changes, not their dates. Every
-stage leaves its database and log under build/LEVEL/. NUM_THREADS (default 8)
-is pinned, and runs repeat exactly at a fixed thread count.
+Each own check is also run once on a damaged input from tests/cases and must
+fail there. Stages rerun when the content of their inputs changes, not their
+dates. Every stage leaves its database and log under build/LEVEL/. NUM_THREADS
+(default 8) is pinned, and runs repeat exactly at a fixed thread count. The
+hand-off views are build/xtp_slice/xtp_slice.{gds,lef,v} with
+xtp_slice_{ss,tt,ff}.lib, and build/LEVEL/9_final.{odb,def,v,spef} and
+build/xtp_top/xtp_top.gds.
 
 ## Tools
 
