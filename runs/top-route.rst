@@ -57,8 +57,29 @@ With the reserves of 15% on M2 to M4 and 5% on M5 to M7, global routing of
 the top ended with no overflow (535,358 um of wire). Timing on global-route
 parasitics was -191.8 ps setup and -142.9 ps hold, TNS -7,787 ps.
 
-Detailed routing was running when this record was written: the first pass
-left 10,135 markers after 50 minutes at 8 threads.
+Detailed routing was still running when this record was written, at 26 GB
+and 8 threads. The markers after each pass of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Minutes (about)
+   * - initial routing (after pin access)
+     - 10,135
+     - 50
+   * - optimization 1
+     - 1,481
+     - 55
+   * - optimization 2
+     - 1,225
+     - 15
+   * - optimization 3 and the passes after it
+     - 77, 17, 17, 3
+     - 25
+
+The top therefore has no final database, GDS or sign-off run in this pass yet.
 
 Next pass
 =========
