@@ -4,6 +4,11 @@ set start [clock milliseconds]
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "5_place"}]
 load_stage $stage.odb
+
+# after the tree the clocks are propagated, and port budgets count from their real arrival
+if {$stage ne "5_place"} {
+    set ::clock_tree_built 1
+}
 read_constraints $mode
 set_layers
 

@@ -85,7 +85,7 @@ markers in sign-off.
    * - slice-route
      - xtp_slice
      - GDS and sign-off
-     - +36.9
+     - +47.0
      - 0
      - -3.8
      - 129
@@ -94,11 +94,11 @@ markers in sign-off.
      - slice-route.rst
    * - top-route
      - xtp_top
-     - global routing
-     - -191.8
-     - -7,787
-     - -142.9
+     - GDS and sign-off (drc still running)
+     - -174.3
+     - -949
+     - -130.9
      - 0
-     - routing
-     - 
+     - routing check still running
+     - 5,374
      - top-route.rst

@@ -77,10 +77,11 @@ Results
      - 88.51 x 177.66 um (1:2.01), 22.5% of the free core
    * - cells
      - 15,629 (1,733 flops, 5,927 buffers, 13 clock gates), LVT 28.6%, RVT 71.4%, SLVT 0%
-   * - setup, 9_final with extracted parasitics
-     - +36.9 ps at SS (func), +2,700 ps (shift)
+   * - setup, 9_final with extracted parasitics and the built tree
+     - +47.0 ps at SS (func), +2,492.8 ps (shift)
    * - hold
-     - +40.1 ps at SS and +15.0 ps at FF in both modes (own report); -3.8 ps at FF on one scan hop in sign-off
+     - +17.0 ps at SS and -3.8 ps at FF in both modes, on one scan hop (the
+       same in sign-off)
    * - wire
      - 162,223 um, 166,253 vias
    * - clock insertion (tests/signoff/targets.sh on 9_final)
@@ -95,7 +96,9 @@ Results
 
 The worst setup paths are the soft input handshake into soft_ready and
 soft_wait_q (15 cells from the soft_valid pin) and the syndrome read select
-into the 64x256 write data.
+into the 64x256 write data. The first report of this run read the final
+database with ideal clocks (+36.9 ps setup, +15.0 ps hold at FF); flow/report.tcl
+now propagates the clocks after the tree, which gives the figures above.
 
 Sign-off
 ========

@@ -10,29 +10,32 @@ xtp_slice, with 34 SRAM macros in all. The specification is doc/spec.rst, the
 ports and registers are doc/interface.rst, and the plan's review is
 doc/design_review.rst.
 
-<img src="runs/xtp_slice_final.png" width="160" alt="xtp_slice routed">
+<img src="runs/xtp_slice_final.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_final.png" width="320" alt="xtp_top routed">
 
-*xtp_slice as routed: the four 64x256 state macros in two columns with the
-soft lanes in the 22 um channel between them, the soft port registers along
-the north edge, the four 128x64 syndrome macros in the south part.*
+*xtp_slice as routed (left): the four 64x256 state macros in two columns with
+the soft lanes in the 22 um channel between them, the soft port registers
+along the north edge, the four 128x64 syndrome macros in the south part.
+xtp_top as routed (right): the four slices in a row under the north strip of
+soft exchange registers, the hard ports, tracker and rebuild logic below them
+and the two 256x128 rebuild buffers on the east edge.*
 
 ## Status
 
-The design is not signed off. The slice has been taken through the first
-full pass (clock tree, routing, GDS and the whole sign-off run), whose misses
-stand in signoff/pending with their figures and causes. The top has been
-taken through its clock tree and global routing in the same pass, on the
-routed slice's views; its detailed routing, GDS and sign-off run are the
-open part of the pass. The RTL is frozen at commit 4e46b03; a later change
-needs a reason from a report, a review finding or a failing test.
+The design is not signed off. Both levels have been taken through the first
+full pass: clock trees, routing, GDS and sign-off. The slice's whole sign-off
+run ended OPEN, with its five failing checks in signoff/pending. The top's
+run covered every check but drc, which was still running when this was
+written; its failures stand in signoff/pending with their figures and causes.
+The RTL is frozen at commit 4e46b03; a later change needs a reason from a
+report, a review finding or a failing test.
 
 The figures come from the runs named, recorded under runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | WNS +36.9 ps (func), +2,700 ps (shift), extracted | slice-route |
-| clock, top | the same | WNS +4.0 ps at placement; -157.0 ps after the tree, -191.8 ps at global route (placement and global-route parasitics) | top-route |
-| hold | met at SS and FF | slice -3.8 ps at FF on one scan hop (sign-off); top -138.3 ps after the tree | slice-route, top-route |
+| clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | WNS +47.0 ps (func), +2,492.8 ps (shift), extracted, propagated clocks | slice-route |
+| clock, top | the same | WNS -174.3 ps (func, 9 endpoints, all from owner_valid), +772.2 ps (shift), extracted, propagated clocks | top-route |
+| hold | met at SS and FF | slice -3.8 ps at FF on one scan hop; top -130.9 ps at SS and -129.5 ps at FF (func), -114.9 ps (shift) | slice-route, top-route |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
@@ -42,11 +45,11 @@ The figures come from the runs named, recorded under runs/.
 | SLVT share | at most 25% per level | slice 0%, top 0% | slice-route, top-route |
 | slice outline | 1:2 at 53% utilization | 88.51 x 177.66 um, 22.5% | slice-route |
 | top outline | about 1.3:1, channels at most 12 um | 485.14 x 373.14 um (1.30:1), channels 9.99 um | top-route |
-| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 15,629 routed; top 29,274 placed, so 91,790 in all | slice-route, top-route |
+| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 15,629 routed; top 29,274 placed (40,705 routed, with tree, hold buffers and ties), so 91,790 in all as placed | slice-route, top-route |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (shift simulation passes); top 16 of 338 and 3 of 339 on clk, 1 of 55 on pclk | slice-route, top-route |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice 0.86% VDD, 0.90% VSS at virus power in sign-off; 1.07% and 1.12% at 1.25 times | slice-route |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN: 22 checks pass, 5 open in signoff/pending; top not run yet | slice-route |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 16 of 338 and 3 of 339 on clk, 1 of 55 on pclk; shift simulation through all 60 ports passes (13,412 flops) | slice-route, top-route |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | sign-off at virus power: slice 0.86% VDD, 0.90% VSS; top 1.34% VDD, 1.03% VSS. At 1.25 times the levels add to 2.75% VDD and 2.41% VSS | slice-route, top-route |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN: 22 checks pass, 5 open in signoff/pending; top: 21 checks pass and 6 fail on the run's record, drc was still running (structure and crossings pass since, with their entries) | slice-route, top-route |
 
 ## Building and testing
 
