@@ -94,11 +94,11 @@ markers in sign-off.
      - slice-route.rst
    * - top-route
      - xtp_top
-     - GDS and sign-off (drc still running)
+     - GDS and sign-off
      - -174.3
      - -949
      - -130.9
      - 0
-     - routing check still running
+     - 0
      - 5,374
      - top-route.rst

@@ -22,10 +22,11 @@ and the two 256x128 rebuild buffers on the east edge.*
 ## Status
 
 The design is not signed off. Both levels have been taken through the first
-full pass: clock trees, routing, GDS and sign-off. The slice's whole sign-off
-run ended OPEN, with its five failing checks in signoff/pending. The top's
-run covered every check but drc, which was still running when this was
-written; its failures stand in signoff/pending with their figures and causes.
+full pass: clock trees, routing, GDS and a whole sign-off run in both modes.
+The slice's run ended OPEN, with its five failing checks in signoff/pending.
+The top's run passed 24 checks, drc, lvs, routing and ir among them; its
+timing, clock and slew misses stand in signoff/pending with their figures
+and causes.
 The RTL is frozen at commit 4e46b03; a later change needs a reason from a
 report, a review finding or a failing test.
 
@@ -49,7 +50,7 @@ The figures come from the runs named, recorded under runs/.
 | macros | 34 | 32 in the slices, 2 at the top | slice-route |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 16 of 338 and 3 of 339 on clk, 1 of 55 on pclk; shift simulation through all 60 ports passes (13,412 flops) | slice-route, top-route |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | sign-off at virus power: slice 0.86% VDD, 0.90% VSS; top 1.34% VDD, 1.03% VSS. At 1.25 times the levels add to 2.75% VDD and 2.41% VSS | slice-route, top-route |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN: 22 checks pass, 5 open in signoff/pending; top: 21 checks pass and 6 fail on the run's record, drc was still running (structure and crossings pass since, with their entries) | slice-route, top-route |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (22 pass, 5 open in signoff/pending); top SIGNOFF FAIL (24 pass, drc and lvs among them; slack, clocks and electrical open in signoff/pending; structure and crossings pass since with their entries; no record yet) | slice-route, top-route |
 
 ## Building and testing
 
