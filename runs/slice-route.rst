@@ -29,9 +29,11 @@ Clock tree
 The tree builder puts the 13 clock gates and the eight SRAMs on a macro tree.
 The SRAMs are then clocked about 200 ps ahead of the registers, which covers
 their 50 ps hold time. Hanging the SRAM clock pins on the register tree
-instead was tried on the same placement: on leaf nets it left 1,635 hold
-endpoints at the SRAM inputs, and two levels up the nearest leaf it tied some
-SRAMs to gated branches, which would have been wrong in function. Neither was
+instead was tried on the placement of the 13.5 um channel. On the nearest
+leaf nets hold repair found 1,635 failing endpoints and ran out of its buffer
+budget; two levels above them the SRAMs' clock arrivals spread from 201 to
+515 ps. Both tries took the nearest leaf whether or not a clock gate
+was ahead of it, which would have been wrong in function, and neither was
 kept.
 
 ::
@@ -43,8 +45,7 @@ kept.
    worst slack max 19.3
    worst slack min 6.9
 
-Most of the 3,760 hold buffers are on the slice's inputs, whose minimum delay
-is zero against the mean clock arrival, and on the SRAMs' write data.
+Where the 3,760 hold buffers sit was not broken down.
 
 Routing and ECO
 ===============
@@ -116,7 +117,9 @@ Sign-off
                       fail slew/func/TT: 183.29 ps (at most 60), soft_group_q[0]$_DFF_P_/CLK; 22 of 1733 pins over
    FAIL  electrical   fail slew/func/SS: 43 pins over; worst soft_llr_q[29]$_DFF_P_/SE 0.3485 ns (at most 0.32)
 
-Each failing item stands in signoff/pending with its cause. The mutant run
+Each failing item stands in signoff/pending with its cause. The run was made
+a second time with --record, with the same results (SIGNOFF OPEN, 22 checks
+passing), and its figures are in runs/signoff.csv. The mutant run
 passed its bars, with six survivors (rtl/xtp_slice_extrinsic.v lines 35 and
 36, rtl/xtp_slice_syndrome.v lines 75 and 155, rtl/xtp_slice_soft.v lines 43
 and 49) that still need a sharper test.

@@ -36,20 +36,20 @@ The figures come from the runs named, recorded under runs/.
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | WNS +47.0 ps (func), +2,492.8 ps (shift), extracted, propagated clocks | slice-route |
 | clock, top | the same | WNS -174.3 ps (func, 9 endpoints, all from owner_valid), +772.2 ps (shift), extracted, propagated clocks | top-route |
-| hold | met at SS and FF | slice -3.8 ps at FF on one scan hop; top -130.9 ps at SS and -129.5 ps at FF (func), -114.9 ps (shift) | slice-route, top-route |
+| hold | met at SS and FF | sign-off: slice -3.8 ps at FF on one scan hop; top -125.7 ps at SS and -117.4 ps at FF (1,379 endpoints at FF, sx_llr_valid and the soft port's scan hops) | slice-route, top-route |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 254 x 64 = 16,256 | bench, +test=workload |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20 (make top-function on the RTL of 4e46b03); slice 27 of 30 and 17 of 20 | top-function, slice-route |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 27 of 30 and 17 of 20 | top-route, slice-route |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | SLVT share | at most 25% per level | slice 0%, top 0% | slice-route, top-route |
 | slice outline | 1:2 at 53% utilization | 88.51 x 177.66 um, 22.5% | slice-route |
 | top outline | about 1.3:1, channels at most 12 um | 485.14 x 373.14 um (1.30:1), channels 9.99 um | top-route |
-| cells as placed | slice 19,000, top 16,000, total 92,000 | slice 15,629 routed; top 29,274 placed (40,705 routed, with tree, hold buffers and ties), so 91,790 in all as placed | slice-route, top-route |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | final layouts: slice 15,629, top 40,705, so 103,221 in all with the trees and hold buffers; the top had 29,274 as placed, before its tree | slice-route, top-route |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 16 of 338 and 3 of 339 on clk, 1 of 55 on pclk; shift simulation through all 60 ports passes (13,412 flops) | slice-route, top-route |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | sign-off at virus power: slice 0.86% VDD, 0.90% VSS; top 1.34% VDD, 1.03% VSS. At 1.25 times the levels add to 2.75% VDD and 2.41% VSS | slice-route, top-route |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | sign-off at virus power: slice 0.86% VDD, 0.90% VSS; top 1.34% VDD, 1.03% VSS. Scaled to 1.25 times, the levels add to 2.75% VDD and 2.41% VSS | slice-route, top-route |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (22 pass, 5 open in signoff/pending); top SIGNOFF FAIL (24 pass, drc and lvs among them; slack, clocks and electrical open in signoff/pending; structure and crossings pass since with their entries; no record yet) | slice-route, top-route |
 
 ## Building and testing
