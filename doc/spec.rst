@@ -493,7 +493,9 @@ of failed members decides the next state.
 granted when a slot is in SOFT and the state is free. When several slots wait,
 the grant goes round-robin, starting after the last owner, and after reset it
 starts at slot 0. The state is released when the owner leaves SOFT or is
-closed. The owner's pass order restarts at each grant.
+closed. The owner's pass order restarts at each grant. The soft exchange port
+keeps its own copy of the owner register, loaded by the same grant and release
+on the same edge, because the tracker lies south of the slice row.
 
 **Rebuild scheduling.** The tracker starts the rebuild of a slot in REBUILD when
 the rebuild unit is idle and has a free buffer. It passes the slot's
@@ -944,3 +946,15 @@ RTL freeze
 The RTL of both levels is frozen at commit 4e46b03. A later change to it needs
 a reason from a report, a review finding or a failing test, and the run record
 that gives the reason names the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The soft exchange port keeps its own copy of the soft state's owner
+       register, loaded from the tracker's grant and release.
+     - Setup at the top missed by 174.3 ps (run top-route) and by 53.4 ps with
+       the designed clock tree, on paths from the tracker's owner register to
+       the slices' soft_valid, of which 240 ps were wire from the tracker to
+       the north strip (runs/top-clock.rst).

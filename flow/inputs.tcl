@@ -23,7 +23,8 @@ switch $stage {
         set files [concat $common flow/place.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     cts {
-        set files [concat $common flow/cts.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+        set script [expr {[file exists flow/cts_$design.tcl] ? "flow/cts_$design.tcl" : "flow/cts.tcl"}]
+        set files [concat $common $script $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     grt {
         set files [concat $common flow/global_route.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]

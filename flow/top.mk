@@ -105,7 +105,7 @@ $(TOP_REPORT): $(TOP_PLACE)
 	$(call top_done,report)
 
 $(TOP_CTS): $(TOP_PLACE)
-	$(call run_top,6_cts,openroad -exit flow/cts.tcl)
+	$(call run_top,6_cts,openroad -exit flow/cts_$(TOP).tcl)
 	$(call top_done,cts)
 
 $(TOP_GRT): $(TOP_CTS)

@@ -287,8 +287,9 @@ wire [7:0]  group_state;
 wire [3:0]  group_owns_soft;
 wire [35:0] group_received;
 wire [35:0] group_failed;
-wire        owner_valid;
-wire [1:0]  owner_group;
+wire        owner_grant;
+wire        owner_release;
+wire [1:0]  owner_grant_group;
 wire        status_owned;
 wire [1:0]  status_owner;
 wire [6:0]  soft_next_beat;
@@ -419,8 +420,9 @@ xtp_top_tracker u_tracker (
     .start_ready        (start_ready),
     .read_done          (read_done),
     .read_group         (read_group),
-    .owner_valid        (owner_valid),
-    .owner_group        (owner_group),
+    .owner_grant        (owner_grant),
+    .owner_release      (owner_release),
+    .owner_grant_group  (owner_grant_group),
     .soft_next_beat     (soft_next_beat),
     .soft_syn_zero      (syn_zero),
     .close_group        (close_group),
@@ -465,8 +467,9 @@ xtp_top_soft_port u_soft_port (
     .sx_ext_group      (sx_ext_group),
     .sx_ext_slot       (sx_ext_slot),
     .sx_ext_beat       (sx_ext_beat),
-    .owner_valid       (owner_valid),
-    .owner_group       (owner_group),
+    .owner_grant       (owner_grant),
+    .owner_release     (owner_release),
+    .owner_grant_group (owner_grant_group),
     .syn_zero          (syn_zero),
     .next_beat         (soft_next_beat),
     .status_phase      (status_phase),

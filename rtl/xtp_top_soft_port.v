@@ -19,8 +19,9 @@ module xtp_top_soft_port (
     output reg [6:0]    sx_ext_beat,
 
     // ownership and pass order
-    input             owner_valid,
-    input  [1:0]      owner_group,
+    input             owner_grant,
+    input             owner_release,
+    input  [1:0]      owner_grant_group,
     input             syn_zero,
     output reg [6:0]  next_beat,
     output reg [1:0]  status_phase,
@@ -46,6 +47,26 @@ localparam [1:0] PHASE_NONE = 2'd0;
 localparam [1:0] PHASE_SLOT0 = 2'd1;
 localparam [1:0] PHASE_SLOT1 = 2'd2;
 localparam [1:0] PHASE_COMPLETE = 2'd3;
+
+// The soft state's owner, a copy of the tracker's register kept here with the same next state.
+// The tracker lies south of the slice row, and its own register reached the slices' soft_valid
+// through 240 ps of wire. keep stops synthesis from merging the two copies.
+reg       owner_valid;
+reg [1:0] owner_group;
+
+(* keep *)
+always @(posedge clk) begin
+    if (!logic_rst_n) begin
+        owner_valid <= 1'b0;
+        owner_group <= 2'd0;
+    end else if (owner_grant) begin
+        owner_valid <= 1'b1;
+        owner_group <= owner_grant_group;
+    end else if (owner_release) begin
+        owner_valid <= 1'b0;
+        owner_group <= 2'd0;
+    end
+end
 
 // port registers
 reg          ready_q;

@@ -70,8 +70,9 @@ module xtp_top_tracker (
     input  [1:0]   read_group,
 
     // soft exchange
-    output reg     owner_valid,
-    output reg [1:0] owner_group,
+    output         owner_grant,
+    output         owner_release,
+    output [1:0]   owner_grant_group,
     input  [6:0]   soft_next_beat,
     output         soft_syn_zero,
 
@@ -557,6 +558,8 @@ end
 // a recovered sector does not wait for the slot-0 pass to drain. ownership ends
 // at its beat 0, and its first command reaches the slices at least a cycle after
 // the last slot-0 beat, which reads the syndrome one cycle after the slices take it.
+reg        owner_valid;
+reg  [1:0] owner_group;
 reg        grant_valid_q;
 reg  [1:0] grant_group_q;
 reg  [1:0] last_owner_q;
@@ -579,6 +582,12 @@ wire [3:0] owner_onehot = {4{owner_valid}} & (4'b0001 << owner_group);
 wire       release_owner = |(owner_onehot & (close_now | recover_slot));
 wire       grant = ~owner_valid & grant_valid_q & |(grant_onehot & soft_request & ~close_seen_q & ~new_touch);
 
+assign owner_grant = grant;
+assign owner_release = release_owner;
+assign owner_grant_group = grant_group_q;
+
+// the soft exchange port keeps a copy of this register, and keep holds the two apart
+(* keep *)
 always @(posedge clk) begin
     if (!logic_rst_n) begin
         owner_valid <= 1'b0;

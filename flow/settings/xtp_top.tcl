@@ -50,7 +50,11 @@ set clock_layers {M4 M7}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_limit 16
+set clock_balance_ps 10
 set hold_margin_ps 10
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 set route_adjustments {M2-M4 0.15 M5-M7 0.05}
 
 # run

@@ -1,0 +1,294 @@
+source flow/common.tcl
+set start [clock milliseconds]
+
+load_stage 5_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints
+set_layers
+
+proc set_clock_wires {} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+set_clock_wires
+free_scan_enable
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc place_buffer {name master x y input output} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# a buffer ahead of a branch's first buffer, to delay the whole branch
+proc delay_branch {inst index} {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [[[$inst findITerm A] getNet] getName] \
+        -load_pins [get_pins $name/A] -location [list [um $x] [um $y]] \
+        -buffer_name ${name}_delay$index -net_name ${name}_delay$index
+}
+
+# mean latency at the slow corner over some clock pins, in ps
+proc mean_latency {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        if {![dict exists $arrival clk ss]} continue
+        set sum [expr {$sum + 1e12 * [dict get $arrival clk ss]}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock arrival at $pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc iterm_name {term} {
+    return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+# The soft exchange port's copy of the owner register is placed beside the tracker's, where its
+# next state is formed, and the whole wire to the north was on the register's output. The
+# register and the buffers and inverters behind it are moved halfway to the logic that they
+# feed, which shares the wire between the next state and the output. Moved all the way, the
+# next state missed by 108 ps. Scan inputs do not count as loads.
+proc fanout_cone {inst} {
+    set moved [list $inst]
+    set ends {}
+    set front [list $inst]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach output [$driver getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach term [[$output getNet] getITerms] {
+                    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SI"} continue
+                    set load [$term getInst]
+                    if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && $load ni $moved} {
+                        lappend moved $load
+                        lappend next $load
+                    } elseif {$load ni $moved} {
+                        lappend ends $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [list $moved $ends]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match u_soft_port.owner_* [$inst getName]]} continue
+    lassign [fanout_cone $inst] moved ends
+    set x 0
+    set y 0
+    foreach load $ends {
+        lassign [$load getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    lassign [$inst getLocation] from_x from_y
+    set to_x [expr {$from_x + 0.5 * ($x / [llength $ends] - $from_x)}]
+    set to_y [expr {$from_y + 0.5 * ($y / [llength $ends] - $from_y)}]
+    foreach cell $moved {
+        $cell setLocation [expr {round($to_x)}] [expr {round($to_y)}]
+    }
+    puts "clock: [$inst getName] and [expr {[llength $moved] - 1}] buffers moved to [llength $ends] loads"
+}
+detailed_placement
+
+set clk [$block findNet clk]
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+
+# The slices' clock pins and the rebuild SRAMs are held off the tree builder, which otherwise
+# balances the registers to the slices' max_clock_tree_path and pads the register tree with
+# delay buffers to 860 to 1,100 ps. The slices get a branch of their own, tuned below.
+set slices {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    [$inst findITerm clk] disconnect
+    if {[$master getName] in $blocks} {
+        lappend slices $inst
+    } else {
+        lappend srams $inst
+    }
+}
+
+# The north strip's own registers (port, skid control and output tags) are a hundred sinks
+# 180 um from the rest of the ungated tree, which reached them over long repeated wires 170 ps
+# late. They get a branch from the port, delayed to the registers' mean below.
+set row_top 0
+foreach inst $slices {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+}
+set north_pins {}
+set north_x {}
+set north_y {}
+foreach term [$clk getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} continue
+    lassign [$inst getLocation] x y
+    if {$y <= $row_top} continue
+    lappend north_pins $term
+    lappend north_x $x
+    lappend north_y $y
+}
+set north_net [clock_net clk_north]
+foreach term $north_pins {
+    $term disconnect
+    $term connect $north_net
+}
+set middle [expr {[llength $north_x] / 2}]
+set north_root [place_buffer clkbuf_north_root $clock_root_buffer [um [lindex [lsort -integer $north_x] $middle]] \
+    [um [lindex [lsort -integer $north_y] $middle]] $clk $north_net]
+puts "clock: [llength $north_pins] north strip registers on their own branch"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+stage_time clock_tree_synthesis $start
+
+# slice branch: one buffer at the port, one under each pair of slices
+set clk [$block findNet clk]
+set slice_net [clock_net clk_slices]
+set slice_root [place_buffer clkbuf_slices_root $clock_root_buffer $port_x 2.0 $clk $slice_net]
+set pair 0
+foreach {west east} $slices {
+    set left [[$west getBBox] xMin]
+    set right [[$east getBBox] xMax]
+    set net [clock_net clk_slices_$pair]
+    place_buffer clkbuf_slices_$pair $clock_root_buffer [um [expr {($left + $right) / 2}]] \
+        [expr {[um [[$west getBBox] yMin]] - 4.0}] $slice_net $net
+    [$west findITerm clk] connect $net
+    [$east findITerm clk] connect $net
+    incr pair
+}
+
+# Each rebuild SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds
+# the nearest leaf of the ungated register tree, so that it sees the registers' latency. Hung
+# on the leaf itself, the pin was 70 to 110 ps late, at the end of the leaf's wire.
+set index 0
+foreach sram $srams {
+    lassign [[$sram findITerm clk] getAvgXY] found x y
+    set nearest {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $inst]
+        }
+    }
+    set leaf [lindex $nearest 1]
+    set net [clock_net clk_sram_$index]
+    place_buffer clkbuf_sram_$index $clock_sram_buffer [expr {[um $x] - 4.0}] [um $y] [[$leaf findITerm A] getNet] $net
+    [$sram findITerm clk] connect $net
+    puts "clock: [$sram getName] beside [$leaf getName]"
+    incr index
+}
+
+detailed_placement
+stage_time legalize_tree $start
+
+# constraints again with the tree built, so that port budgets follow the real clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_clock_wires
+free_scan_enable
+estimate_parasitics -placement
+
+# The slices' registers sit between their view's min_clock_tree_path and max_clock_tree_path
+# behind the clock pin. Their midpoint at SS is balanced against the top's mean.
+proc view_latency {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;.*?values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+            error "$file has no $type"
+        }
+        lappend found $value
+    }
+    return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+set slice_latency [view_latency build/[lindex $blocks 0]/[lindex $blocks 0]_ss.lib]
+
+set north_names [lmap term $north_pins {iterm_name $term}]
+set slice_names [lmap inst $slices {string cat [$inst getName]/clk}]
+proc balance {label branch pins target} {
+    for {set index 0} {$index < $::clock_delay_limit} {incr index} {
+        set latency [mean_latency $pins]
+        if {$latency >= $target - $::clock_balance_ps} break
+        delay_branch $branch $index
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s branch at %.1f ps against %.1f ps, %d delay buffers" $label $latency $target $index]
+}
+lassign [::clock_arrival::measure clk] name pins means
+set top_latency [expr {1e12 * [dict get $means ss]}]
+puts [format "clock: top registers at %.1f ps mean, slices %.1f ps inside" $top_latency $slice_latency]
+balance north $north_root $north_names $top_latency
+balance slices $slice_root $slice_names [expr {$top_latency - $slice_latency}]
+stage_time balance $start
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Scan hops stitched by location cross the north strip, and routed detours took their scan-in
+# slew past the limit, so slew and load are mended here with a margin.
+repair_design -slew_margin 20 -cap_margin 20
+stage_time repair_design $start
+repair_timing -setup -repair_tns 100 -max_passes 5
+stage_time repair_setup $start
+# The soft exchange's inputs need 60 to 85 ps of hold at FF, since their budget counts from
+# the registers' mean arrival with no common path credit, a chain of five buffers each. The
+# kit's delay cells, barred with the rest of its xp cells, take most of it in one cell. A delay
+# cell that would break setup is not placed, so plain buffers finish the rest.
+unset_dont_use [get_lib_cells */$hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+set_dont_use [get_lib_cells */$hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+stage_time repair_hold $start
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $build/6_cts.odb
+stage_time cts $start
