@@ -28,7 +28,15 @@ The top's run passed 24 checks, drc, lvs, routing and ir among them; its
 timing, clock and slew misses stand in signoff/pending with their figures
 and causes.
 The RTL is frozen at commit 4e46b03; a later change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. One has been made since (the soft
+exchange port's copy of the owner register, listed in doc/spec.rst).
+
+The top's second pass (run top-clock, runs/top-clock.rst) builds its clock
+tree around the slices. After the tree its registers sit at 557 to 709 ps
+against 862 to 1,117 ps, setup is -16.5 ps and hold -11.3 ps, and at global
+route setup is -140.5 ps. That run had not finished detailed routing, so the
+top's routed and sign-off figures below are still those of pass 1 (run
+top-route, on the RTL before the change).
 
 The figures come from the runs named, recorded under runs/.
 
