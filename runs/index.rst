@@ -102,3 +102,13 @@ markers in sign-off.
      - 0
      - 5,374
      - top-route.rst
+   * - top-clock (commit 11d1393)
+     - xtp_top
+     - global route (detailed route not finished)
+     - -140.5
+     - -896.5
+     - -32.3
+     - 156
+     - not routed
+     - not measured
+     - top-clock.rst
