@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 53% utilization, 1:2, all instances with the eight macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 17500

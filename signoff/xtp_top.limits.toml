@@ -78,3 +78,8 @@ max = 8
 figure = "soft_update_lane_cycles"
 value = "bench_soft_sector_cycles * bench_soft_lanes"
 max = 16384
+
+# outline of four slices in a row at channels of at most 12 um, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 170000
