@@ -2,13 +2,16 @@
 
 module xtp_slice_tb;
 
-parameter LANES = 64;
 parameter RANDOM_CYCLES = 4000;
 
-localparam UPDATE_CYCLES = 128 / LANES;
+real period_ns;
+reg  clk = 1'b0;
 
-reg clk = 1'b0;
-always #0.5 clk = ~clk;
+initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+end
 
 reg          rst_n;
 reg          cmd0_valid;
@@ -43,9 +46,7 @@ wire         ext_valid;
 wire [255:0] ext_data;
 wire [6:0]   soft_lanes;
 
-xtp_slice #(
-    .SOFT_LANES (LANES)
-) dut (
+xtp_slice dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
@@ -103,6 +104,10 @@ reg [255:0] expect_ext_data [0:15];
 
 integer cycle;
 integer errors;
+integer lanes;
+integer update_cycles;
+integer reset_edges;
+integer seed;
 integer last_update;
 integer ready_from;
 integer first_accept;
@@ -134,30 +139,30 @@ function [63:0] random_word;
     end
 endfunction
 
-// pins
+// pins, with every field beside a low valid at random
 task idle;
     begin
         cmd0_valid = 1'b0;
-        cmd0_group = 2'd0;
-        cmd0_word = 7'd0;
-        cmd0_fresh = 1'b0;
-        cmd0_data = 64'd0;
+        cmd0_group = $urandom;
+        cmd0_word = $urandom;
+        cmd0_fresh = $urandom;
+        cmd0_data = random_word(0);
         cmd1_valid = 1'b0;
-        cmd1_group = 2'd0;
-        cmd1_word = 7'd0;
-        cmd1_fresh = 1'b0;
-        cmd1_data = 64'd0;
+        cmd1_group = $urandom;
+        cmd1_word = $urandom;
+        cmd1_fresh = $urandom;
+        cmd1_data = random_word(0);
         rd_valid = 1'b0;
-        rd_group = 2'd0;
-        rd_word = 7'd0;
+        rd_group = $urandom;
+        rd_word = $urandom;
         soft_valid = 1'b0;
-        soft_extrinsic = 1'b0;
-        soft_slot = 1'b0;
-        soft_refuse = 1'b0;
-        soft_syn_zero = 1'b0;
-        soft_group = 2'd0;
-        soft_beat = 7'd0;
-        soft_llr = 256'd0;
+        soft_extrinsic = $urandom;
+        soft_slot = $urandom;
+        soft_refuse = $urandom;
+        soft_syn_zero = $urandom;
+        soft_group = $urandom;
+        soft_beat = $urandom;
+        soft_llr = random_wide(0);
     end
 endtask
 
@@ -233,7 +238,7 @@ task write_model(input [1:0] group, input [6:0] word, input fresh, input [63:0] 
     end
 endtask
 
-task commit;
+task commit_pins;
     integer address;
     integer position;
     integer base;
@@ -309,28 +314,57 @@ task commit;
     end
 endtask
 
+// a slice in reset takes no command
+task commit;
+    begin
+        if (rst_n === 1'b1)
+            commit_pins;
+    end
+endtask
+
 // output check of the current cycle
 task check;
     integer slot;
+    integer n;
     reg ready;
     begin
         slot = cycle % 16;
-        if (wr_valid !== expect_written[slot])
-            fail("wr_valid");
-        if (wr_nonzero !== expect_nonzero[slot])
-            fail("wr_nonzero");
-        if (rd_data_valid !== expect_rd[slot])
-            fail("rd_data_valid");
-        if (expect_rd[slot] && expect_rd_known[slot] && rd_data !== expect_rd_data[slot])
-            fail("rd_data");
-        if (ext_valid !== expect_ext[slot])
-            fail("ext_valid");
-        if (expect_ext[slot] && expect_ext_known[slot] && ext_data !== expect_ext_data[slot])
-            fail("ext_data");
-        ready = cycle >= ready_from && cycle - last_update >= UPDATE_CYCLES;
-        if (soft_ready !== ready)
-            fail("soft_ready");
-        if (scan_out !== 10'd0 || soft_lanes !== LANES)
+        if (reset_edges == 1) begin
+            // a write or beat in flight may still show at the edge at which the
+            // reset takes effect, and everything in flight is then dropped
+            if ((wr_valid & ~expect_written[slot]) !== 4'd0 || (wr_nonzero & ~wr_valid) !== 4'd0
+                || (wr_nonzero & ~expect_nonzero[slot]) !== 4'd0)
+                fail("write flags at the first edge of a reset");
+            if (rd_data_valid !== 1'b0 && !(rd_data_valid === 1'b1 && expect_rd[slot]))
+                fail("rd_data_valid at the first edge of a reset");
+            if (ext_valid !== 1'b0 && !(ext_valid === 1'b1 && expect_ext[slot]))
+                fail("ext_valid at the first edge of a reset");
+            if (soft_ready !== 1'b0 && soft_ready !== 1'b1)
+                fail("soft_ready unknown at the first edge of a reset");
+            for (n = 0; n < 16; n = n + 1) begin
+                expect_written[n] = 4'd0;
+                expect_nonzero[n] = 4'd0;
+                expect_rd[n] = 1'b0;
+                expect_ext[n] = 1'b0;
+            end
+        end else begin
+            if (wr_valid !== expect_written[slot])
+                fail(reset_edges > 1 ? "wr_valid in reset" : "wr_valid");
+            if (wr_nonzero !== expect_nonzero[slot])
+                fail(reset_edges > 1 ? "wr_nonzero in reset" : "wr_nonzero");
+            if (rd_data_valid !== expect_rd[slot])
+                fail(reset_edges > 1 ? "rd_data_valid in reset" : "rd_data_valid");
+            if (expect_rd[slot] && expect_rd_known[slot] && rd_data !== expect_rd_data[slot])
+                fail("rd_data");
+            if (ext_valid !== expect_ext[slot])
+                fail(reset_edges > 1 ? "ext_valid in reset" : "ext_valid");
+            if (expect_ext[slot] && expect_ext_known[slot] && ext_data !== expect_ext_data[slot])
+                fail("ext_data");
+            ready = cycle >= ready_from && cycle - last_update >= update_cycles;
+            if (soft_ready !== ready)
+                fail(reset_edges > 1 ? "soft_ready in reset" : "soft_ready");
+        end
+        if (scan_out !== 10'd0 || soft_lanes !== lanes)
             fail("constant outputs");
         expect_written[slot] = 4'd0;
         expect_nonzero[slot] = 4'd0;
@@ -344,6 +378,7 @@ task step;
         commit;
         @(negedge clk);
         cycle = cycle + 1;
+        reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
         check;
         idle;
     end
@@ -377,7 +412,7 @@ task update_pass(input slot, input [1:0] group, input zero_pattern);
             set_update(slot, group, beat, zero_pattern & (beat % 5 == 3), slot_llr[slot * 128 + beat]);
             step;
         end
-        if (last_accept - first_accept + 1 != 127 * UPDATE_CYCLES + 1)
+        if (last_accept - first_accept + 1 != 127 * update_cycles + 1)
             fail("update pass length");
     end
 endtask
@@ -458,12 +493,80 @@ task random_cycle;
     end
 endtask
 
+// reset in mid-traffic. Writes of two groups land on the edge at which the
+// reset takes effect, soft beats are in flight, and commands keep arriving
+// while the reset is held. The macros keep their words, but every word counts
+// as unknown afterwards, since a write in flight may or may not have landed.
+task reset_in_traffic(input [1:0] group_a, input [1:0] group_b, input [1:0] group_c, input integer length);
+    integer n;
+    begin
+        drain;
+        wait_ready;
+        set_extrinsic(1'b0, 7'd3, 1'b0, random_wide(0));
+        step;
+        wait_ready;
+        set_update(1'b0, group_c, 7'd5, 1'b1, random_wide(0));
+        last_slot0[group_c] = cycle;
+        step;
+        for (n = 0; n < 3; n = n + 1) begin
+            set_cmd0(group_a, 7'd20 + n, 1'b1, random_word(0) | 64'd1);
+            set_cmd1(group_b, 7'd40 + n, 1'b1, random_word(0) | 64'd1);
+            last_command[group_a] = cycle;
+            last_command[group_b] = cycle;
+            if (soft_ready === 1'b1)
+                set_extrinsic(1'b1, 7'd9 + n, n == 2, random_wide(0));
+            step;
+        end
+
+        rst_n = 1'b0;
+        ready_from = 1000000;
+        for (n = 0; n < length; n = n + 1) begin
+            set_cmd0($urandom, $urandom, $urandom, random_word(0));
+            set_cmd1(cmd0_group + 2'd1, $urandom, $urandom, random_word(0));
+            set_rd(cmd0_group + 2'd2, $urandom);
+            step;
+        end
+        rst_n = 1'b1;
+        for (n = 0; n < 512; n = n + 1)
+            syndrome_known[n] = 1'b0;
+        for (n = 0; n < 128; n = n + 1)
+            state_known[n] = 1'b0;
+        last_update = -100;
+        ready_from = cycle + 1;
+        step;
+
+        // first commands after the reset
+        wait_ready;
+        set_extrinsic(1'b0, 7'd3, 1'b1, random_wide(0));
+        set_cmd0(group_a, 7'd20, 1'b1, random_word(0) | 64'd1);
+        set_rd(group_b, 7'd40);
+        last_command[group_a] = cycle;
+        step;
+        set_cmd0(group_a, 7'd20, 1'b0, random_word(0));
+        set_cmd1(group_a, 7'd20, 1'b0, random_word(0));
+        step;
+        set_rd(group_a, 7'd20);
+        drain;
+    end
+endtask
+
 reg [63:0] value_a;
 reg [63:0] value_b;
 
 initial begin
+    #(100000.0);
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+end
+
+initial begin
+    if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
     errors = 0;
     cycle = 0;
+    reset_edges = 0;
+    lanes = 64;
+    update_cycles = 2;
     last_update = -100;
     ready_from = 1000000;
     first_accept = -1;
@@ -489,6 +592,12 @@ initial begin
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     ready_from = 1;
+    lanes = soft_lanes;
+    if (lanes != 64 && lanes != 32) begin
+        fail("soft_lanes is neither 64 nor 32");
+        lanes = 64;
+    end
+    update_cycles = 128 / lanes;
     step;
     step;
     step;
@@ -585,15 +694,23 @@ initial begin
     end
     drain;
 
-    // random traffic
-    for (i = 0; i < RANDOM_CYCLES; i = i + 1)
+    // random traffic, with resets in mid-traffic
+    for (i = 0; i < RANDOM_CYCLES; i = i + 1) begin
         random_cycle;
+        if (i == RANDOM_CYCLES / 4)
+            reset_in_traffic(2'd0, 2'd1, 2'd2, 2);
+        if (i == RANDOM_CYCLES / 2)
+            reset_in_traffic(2'd2, 2'd3, 2'd0, 6);
+        if (i == 3 * RANDOM_CYCLES / 4)
+            reset_in_traffic(2'd3, 2'd0, 2'd1, 20);
+    end
     drain;
 
+    $display("lanes %0d, cycles %0d, errors %0d", lanes, cycle, errors);
     if (errors == 0)
-        $display("BENCH PASS lanes %0d cycles %0d", LANES, cycle);
+        $display("BENCH PASS");
     else
-        $display("BENCH FAIL lanes %0d errors %0d", LANES, errors);
+        $display("BENCH FAIL %0d errors", errors);
     $finish;
 end
 
