@@ -156,6 +156,7 @@ module xtp_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    idle_noise = test_name != "workload";
     failures = 0;
     m = new(64);
     lanes = 64;

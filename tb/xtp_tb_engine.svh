@@ -181,6 +181,17 @@
     return 0;
   endfunction
 
+  // fields beside a low valid or request carry noise, which the block must ignore.
+  // The workload run keeps them steady, so that its activity for power stays as it was.
+  bit idle_noise;
+
+  function automatic bit [1023:0] noise();
+    bit [1023:0] value;
+    for (int i = 0; i < 32; i++)
+      value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
   // hard streams
 
   function automatic void hard_accepted(int n);
@@ -227,6 +238,7 @@
   endfunction
 
   function automatic void hard_drive(int n);
+    bit [1023:0] filler;
     if (!hs_presenting[n] && hs_queue[n].size() > 0) begin
       if (hs_queue[n][0].delay > 0) begin
         hs_queue[n][0].delay--;
@@ -242,6 +254,13 @@
       hs_beat[n] = hs_current[n].beat[6:0];
       hs_fail[n] = hs_current[n].fail;
       hs_data[n] = hs_current[n].data;
+    end else if (idle_noise) begin
+      hs_group[n] = 2'($urandom);
+      hs_member[n] = 4'($urandom);
+      hs_beat[n] = 7'($urandom);
+      hs_fail[n] = 1'($urandom);
+      filler = noise();
+      hs_data[n] = filler[255:0];
     end
   endfunction
 
@@ -307,6 +326,12 @@
       sx_llr_mode = sx_current.mode;
       sx_llr_beat = sx_current.beat[6:0];
       sx_llr_data = sx_current.llr;
+    end else if (idle_noise) begin
+      sx_llr_group = 2'($urandom);
+      sx_llr_slot = 1'($urandom);
+      sx_llr_mode = 1'($urandom);
+      sx_llr_beat = 7'($urandom);
+      sx_llr_data = noise();
     end
   endfunction
 
@@ -726,6 +751,11 @@
         if (reg_hold == 0) begin
           reg_req = 0;
           reg_wr = 0;
+          if (idle_noise) begin
+            reg_wr = 1'($urandom);
+            reg_addr = 8'($urandom);
+            reg_wdata = $urandom;
+          end
           reg_state = 2;
         end else begin
           reg_hold--;
