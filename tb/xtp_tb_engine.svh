@@ -182,7 +182,7 @@
   endfunction
 
   // fields beside a low valid or request carry noise, which the block must ignore.
-  // The workload run keeps them steady, so that its activity for power stays as it was.
+  // the workload run keeps them steady, so that its activity for power is unchanged.
   bit idle_noise;
 
   function automatic bit [1023:0] noise();

@@ -493,10 +493,10 @@ task random_cycle;
     end
 endtask
 
-// reset in mid-traffic. Writes of two groups land on the edge at which the
+// reset in mid-traffic: writes of two groups land on the edge at which the
 // reset takes effect, soft beats are in flight, and commands keep arriving
-// while the reset is held. The macros keep their words, but every word counts
-// as unknown afterwards, since a write in flight may or may not have landed.
+// while it is held. the macros keep their words, but every word counts as
+// unknown afterwards, since a write in flight may or may not have landed.
 task reset_in_traffic(input [1:0] group_a, input [1:0] group_b, input [1:0] group_c, input integer length);
     integer n;
     begin
