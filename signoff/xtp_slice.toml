@@ -14,6 +14,12 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# the slice's own bench sees ext_valid, wr_valid and soft_ready, which the top leaves unread
+[[extra_bench]]
+top = "xtp_slice_tb"
+files = ["tests/unit/xtp_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xtp_slice.sdc"]
