@@ -54,29 +54,28 @@ module xtp_slice_input #(
 localparam UPDATE_CYCLES = 128 / SOFT_LANES;
 localparam [2:0] UPDATE_WAIT = UPDATE_CYCLES[2:0] - 3'd1;
 
-reg       soft_ready_q;
+reg       soft_awake_q;
 reg [2:0] soft_wait_q;
 
-wire soft_taken = soft_valid & soft_ready_q;
-wire soft_update_taken = soft_taken & ~soft_extrinsic;
+wire soft_update = soft_valid_q & ~soft_extrinsic_q;
 
-// soft command spacing
+// soft command spacing, counted from the input registers
 always @(posedge clk) begin
     if (!rst_n) begin
+        soft_awake_q <= 1'b0;
         soft_wait_q <= 3'd0;
-        soft_ready_q <= 1'b0;
-    end else if (soft_update_taken) begin
-        soft_wait_q <= UPDATE_WAIT;
-        soft_ready_q <= 1'b0;
-    end else if (soft_wait_q != 3'd0) begin
-        soft_wait_q <= soft_wait_q - 3'd1;
-        soft_ready_q <= soft_wait_q == 3'd1;
     end else begin
-        soft_ready_q <= 1'b1;
+        soft_awake_q <= 1'b1;
+        if (soft_update)
+            soft_wait_q <= UPDATE_WAIT;
+        else if (soft_wait_q != 3'd0)
+            soft_wait_q <= soft_wait_q - 3'd1;
     end
 end
 
-assign soft_ready = soft_ready_q;
+// soft_valid goes to a register before any logic, so ready is decoded from the
+// registered command in the cycle after it and is not a register itself
+assign soft_ready = soft_awake_q & ~soft_update & (soft_wait_q < 3'd2);
 
 // valids
 always @(posedge clk) begin
@@ -89,7 +88,7 @@ always @(posedge clk) begin
         cmd0_valid_q <= cmd0_valid;
         cmd1_valid_q <= cmd1_valid;
         rd_valid_q <= rd_valid;
-        soft_valid_q <= soft_taken;
+        soft_valid_q <= soft_valid;
     end
 end
 

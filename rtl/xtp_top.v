@@ -441,6 +441,7 @@ xtp_top_tracker u_tracker (
 );
 
 // soft exchange port
+wire          soft_load;
 wire          soft_valid;
 wire          soft_extrinsic;
 wire          soft_slot;
@@ -474,6 +475,7 @@ xtp_top_soft_port u_soft_port (
     .next_beat         (soft_next_beat),
     .status_phase      (status_phase),
     .status_next_beat  (status_next_beat),
+    .soft_load         (soft_load),
     .soft_valid        (soft_valid),
     .soft_extrinsic    (soft_extrinsic),
     .soft_slot         (soft_slot),
@@ -486,6 +488,108 @@ xtp_top_soft_port u_soft_port (
     .soft_lanes        (soft_lanes),
     .event_soft_drop   (event_soft_drop),
     .event_ext_refused (event_ext_refused)
+);
+
+// soft commands, registered once for each slice
+wire [3:0]    launch_valid;
+wire [3:0]    launch_extrinsic;
+wire [3:0]    launch_slot;
+wire [3:0]    launch_refuse;
+wire [3:0]    launch_syn_zero;
+wire [7:0]    launch_group;
+wire [27:0]   launch_beat;
+wire [1023:0] launch_llr;
+
+xtp_top_soft_launch u_soft_launch0 (
+    .clk            (clk),
+    .logic_rst_n    (logic_rst_n),
+    .scan_en        (scan_en),
+    .load           (soft_load),
+    .valid          (soft_valid),
+    .extrinsic      (soft_extrinsic),
+    .slot           (soft_slot),
+    .refuse         (soft_refuse),
+    .syn_zero       (soft_syn_zero),
+    .group          (soft_group),
+    .beat           (soft_beat),
+    .llr            (soft_llr[255:0]),
+    .soft_valid     (launch_valid[0]),
+    .soft_extrinsic (launch_extrinsic[0]),
+    .soft_slot      (launch_slot[0]),
+    .soft_refuse    (launch_refuse[0]),
+    .soft_syn_zero  (launch_syn_zero[0]),
+    .soft_group     (launch_group[1:0]),
+    .soft_beat      (launch_beat[6:0]),
+    .soft_llr       (launch_llr[255:0])
+);
+
+xtp_top_soft_launch u_soft_launch1 (
+    .clk            (clk),
+    .logic_rst_n    (logic_rst_n),
+    .scan_en        (scan_en),
+    .load           (soft_load),
+    .valid          (soft_valid),
+    .extrinsic      (soft_extrinsic),
+    .slot           (soft_slot),
+    .refuse         (soft_refuse),
+    .syn_zero       (soft_syn_zero),
+    .group          (soft_group),
+    .beat           (soft_beat),
+    .llr            (soft_llr[511:256]),
+    .soft_valid     (launch_valid[1]),
+    .soft_extrinsic (launch_extrinsic[1]),
+    .soft_slot      (launch_slot[1]),
+    .soft_refuse    (launch_refuse[1]),
+    .soft_syn_zero  (launch_syn_zero[1]),
+    .soft_group     (launch_group[3:2]),
+    .soft_beat      (launch_beat[13:7]),
+    .soft_llr       (launch_llr[511:256])
+);
+
+xtp_top_soft_launch u_soft_launch2 (
+    .clk            (clk),
+    .logic_rst_n    (logic_rst_n),
+    .scan_en        (scan_en),
+    .load           (soft_load),
+    .valid          (soft_valid),
+    .extrinsic      (soft_extrinsic),
+    .slot           (soft_slot),
+    .refuse         (soft_refuse),
+    .syn_zero       (soft_syn_zero),
+    .group          (soft_group),
+    .beat           (soft_beat),
+    .llr            (soft_llr[767:512]),
+    .soft_valid     (launch_valid[2]),
+    .soft_extrinsic (launch_extrinsic[2]),
+    .soft_slot      (launch_slot[2]),
+    .soft_refuse    (launch_refuse[2]),
+    .soft_syn_zero  (launch_syn_zero[2]),
+    .soft_group     (launch_group[5:4]),
+    .soft_beat      (launch_beat[20:14]),
+    .soft_llr       (launch_llr[767:512])
+);
+
+xtp_top_soft_launch u_soft_launch3 (
+    .clk            (clk),
+    .logic_rst_n    (logic_rst_n),
+    .scan_en        (scan_en),
+    .load           (soft_load),
+    .valid          (soft_valid),
+    .extrinsic      (soft_extrinsic),
+    .slot           (soft_slot),
+    .refuse         (soft_refuse),
+    .syn_zero       (soft_syn_zero),
+    .group          (soft_group),
+    .beat           (soft_beat),
+    .llr            (soft_llr[1023:768]),
+    .soft_valid     (launch_valid[3]),
+    .soft_extrinsic (launch_extrinsic[3]),
+    .soft_slot      (launch_slot[3]),
+    .soft_refuse    (launch_refuse[3]),
+    .soft_syn_zero  (launch_syn_zero[3]),
+    .soft_group     (launch_group[7:6]),
+    .soft_beat      (launch_beat[27:21]),
+    .soft_llr       (launch_llr[1023:768])
 );
 
 // slices, with SOFT_LANES read back from slice 0
@@ -512,14 +616,14 @@ xtp_slice u_slice0 (
     .rd_word        (slice_rd_word),
     .rd_data_valid  (slice_rd_data_valid[0]),
     .rd_data        (slice_rd_data[63:0]),
-    .soft_valid     (soft_valid),
-    .soft_extrinsic (soft_extrinsic),
-    .soft_slot      (soft_slot),
-    .soft_refuse    (soft_refuse),
-    .soft_syn_zero  (soft_syn_zero),
-    .soft_group     (soft_group),
-    .soft_beat      (soft_beat),
-    .soft_llr       (soft_llr[255:0]),
+    .soft_valid     (launch_valid[0]),
+    .soft_extrinsic (launch_extrinsic[0]),
+    .soft_slot      (launch_slot[0]),
+    .soft_refuse    (launch_refuse[0]),
+    .soft_syn_zero  (launch_syn_zero[0]),
+    .soft_group     (launch_group[1:0]),
+    .soft_beat      (launch_beat[6:0]),
+    .soft_llr       (launch_llr[255:0]),
     .soft_ready     (unused_soft_ready[0]),
     .ext_valid      (unused_ext_valid[0]),
     .ext_data       (slice_ext_data[255:0]),
@@ -549,14 +653,14 @@ xtp_slice u_slice1 (
     .rd_word        (slice_rd_word),
     .rd_data_valid  (slice_rd_data_valid[1]),
     .rd_data        (slice_rd_data[127:64]),
-    .soft_valid     (soft_valid),
-    .soft_extrinsic (soft_extrinsic),
-    .soft_slot      (soft_slot),
-    .soft_refuse    (soft_refuse),
-    .soft_syn_zero  (soft_syn_zero),
-    .soft_group     (soft_group),
-    .soft_beat      (soft_beat),
-    .soft_llr       (soft_llr[511:256]),
+    .soft_valid     (launch_valid[1]),
+    .soft_extrinsic (launch_extrinsic[1]),
+    .soft_slot      (launch_slot[1]),
+    .soft_refuse    (launch_refuse[1]),
+    .soft_syn_zero  (launch_syn_zero[1]),
+    .soft_group     (launch_group[3:2]),
+    .soft_beat      (launch_beat[13:7]),
+    .soft_llr       (launch_llr[511:256]),
     .soft_ready     (unused_soft_ready[1]),
     .ext_valid      (unused_ext_valid[1]),
     .ext_data       (slice_ext_data[511:256]),
@@ -586,14 +690,14 @@ xtp_slice u_slice2 (
     .rd_word        (slice_rd_word),
     .rd_data_valid  (unused_rd_data_valid[0]),
     .rd_data        (slice_rd_data[191:128]),
-    .soft_valid     (soft_valid),
-    .soft_extrinsic (soft_extrinsic),
-    .soft_slot      (soft_slot),
-    .soft_refuse    (soft_refuse),
-    .soft_syn_zero  (soft_syn_zero),
-    .soft_group     (soft_group),
-    .soft_beat      (soft_beat),
-    .soft_llr       (soft_llr[767:512]),
+    .soft_valid     (launch_valid[2]),
+    .soft_extrinsic (launch_extrinsic[2]),
+    .soft_slot      (launch_slot[2]),
+    .soft_refuse    (launch_refuse[2]),
+    .soft_syn_zero  (launch_syn_zero[2]),
+    .soft_group     (launch_group[5:4]),
+    .soft_beat      (launch_beat[20:14]),
+    .soft_llr       (launch_llr[767:512]),
     .soft_ready     (unused_soft_ready[2]),
     .ext_valid      (unused_ext_valid[2]),
     .ext_data       (slice_ext_data[767:512]),
@@ -623,14 +727,14 @@ xtp_slice u_slice3 (
     .rd_word        (slice_rd_word),
     .rd_data_valid  (unused_rd_data_valid[1]),
     .rd_data        (slice_rd_data[255:192]),
-    .soft_valid     (soft_valid),
-    .soft_extrinsic (soft_extrinsic),
-    .soft_slot      (soft_slot),
-    .soft_refuse    (soft_refuse),
-    .soft_syn_zero  (soft_syn_zero),
-    .soft_group     (soft_group),
-    .soft_beat      (soft_beat),
-    .soft_llr       (soft_llr[1023:768]),
+    .soft_valid     (launch_valid[3]),
+    .soft_extrinsic (launch_extrinsic[3]),
+    .soft_slot      (launch_slot[3]),
+    .soft_refuse    (launch_refuse[3]),
+    .soft_syn_zero  (launch_syn_zero[3]),
+    .soft_group     (launch_group[7:6]),
+    .soft_beat      (launch_beat[27:21]),
+    .soft_llr       (launch_llr[1023:768]),
     .soft_ready     (unused_soft_ready[3]),
     .ext_valid      (unused_ext_valid[3]),
     .ext_data       (slice_ext_data[1023:768]),

@@ -27,7 +27,8 @@ module xtp_top_soft_port (
     output reg [1:0]  status_phase,
     output reg [6:0]  status_next_beat,
 
-    // slices
+    // slice commands, to the launch registers
+    output            soft_load,
     output            soft_valid,
     output            soft_extrinsic,
     output            soft_slot,
@@ -36,6 +37,8 @@ module xtp_top_soft_port (
     output [1:0]      soft_group,
     output [6:0]      soft_beat,
     output [1023:0]   soft_llr,
+
+    // slice results
     input  [1023:0]   slice_ext_data,
     input  [6:0]      soft_lanes,
 
@@ -49,7 +52,7 @@ localparam [1:0] PHASE_SLOT1 = 2'd2;
 localparam [1:0] PHASE_COMPLETE = 2'd3;
 
 // The soft state's owner, a copy of the tracker's register kept here with the same next state.
-// The tracker lies south of the slice row, and its own register reached the slices' soft_valid
+// The tracker lies south of the slice row, and its own register reached the soft decision
 // through 240 ps of wire. keep stops synthesis from merging the two copies.
 reg       owner_valid;
 reg [1:0] owner_group;
@@ -153,13 +156,18 @@ wire forward = head_valid & ~drop & slices_ready;
 wire consume = head_valid & (drop | slices_ready);
 wire forward_update = forward & head_update;
 
+assign soft_load = head_valid & slices_ready;
 assign soft_valid = forward;
 assign soft_extrinsic = head_mode;
 assign soft_slot = head_slot;
 assign soft_refuse = refuse;
-assign soft_syn_zero = syn_zero;
 assign soft_group = head_group;
 assign soft_beat = head_beat;
+
+// A slot-0 beat sent as ownership ends reaches the slices in the cycle in which a recovered
+// sector's first command may, and both would read the same syndrome macro. The beat is sent
+// with soft_syn_zero set so that it reads nothing, and its state is never used.
+assign soft_syn_zero = syn_zero | owner_release;
 
 always @(posedge clk) begin
     if (!logic_rst_n | ~owner_valid) begin
@@ -283,22 +291,24 @@ end
 assign sx_llr_ready = ready_q;
 
 // extrinsic tags, aligned with the slices' results
-reg [3:0]  tag_valid_q;
-reg [7:0]  tag_group_q;
-reg [3:0]  tag_slot_q;
-reg [27:0] tag_beat_q;
+reg [4:0]  tag_valid_q;
+reg [9:0]  tag_group_q;
+reg [4:0]  tag_slot_q;
+reg [34:0] tag_beat_q;
 
 always @(posedge clk) begin
     if (!logic_rst_n)
-        tag_valid_q <= 4'd0;
+        tag_valid_q <= 5'd0;
     else
-        tag_valid_q <= {tag_valid_q[2:0], forward & head_mode};
+        tag_valid_q <= {tag_valid_q[3:0], forward & head_mode};
 end
 
+// keep holds the first stage apart from the slices' launch registers, which load the same fields
+(* keep *)
 always @(posedge clk) begin
-    tag_group_q <= {tag_group_q[5:0], head_group};
-    tag_slot_q <= {tag_slot_q[2:0], head_slot};
-    tag_beat_q <= {tag_beat_q[20:0], head_beat};
+    tag_group_q <= {tag_group_q[7:0], head_group};
+    tag_slot_q <= {tag_slot_q[3:0], head_slot};
+    tag_beat_q <= {tag_beat_q[27:0], head_beat};
 end
 
 // output registers
@@ -306,14 +316,14 @@ always @(posedge clk) begin
     if (!port_rst_n)
         sx_ext_valid <= 1'b0;
     else
-        sx_ext_valid <= tag_valid_q[3];
+        sx_ext_valid <= tag_valid_q[4];
 end
 
 wire ext_clk;
 
 xtp_clock_gate u_ext_gate (
     .clk         (clk),
-    .enable      (tag_valid_q[3]),
+    .enable      (tag_valid_q[4]),
     .test_enable (scan_en),
     .gated_clk   (ext_clk)
 );
@@ -328,10 +338,10 @@ always @(posedge clk) begin
         sx_ext_group <= 2'd0;
         sx_ext_slot <= 1'b0;
         sx_ext_beat <= 7'd0;
-    end else if (tag_valid_q[3]) begin
-        sx_ext_group <= tag_group_q[7:6];
-        sx_ext_slot <= tag_slot_q[3];
-        sx_ext_beat <= tag_beat_q[27:21];
+    end else if (tag_valid_q[4]) begin
+        sx_ext_group <= tag_group_q[9:8];
+        sx_ext_slot <= tag_slot_q[4];
+        sx_ext_beat <= tag_beat_q[34:28];
     end
 end
 

@@ -556,8 +556,9 @@ end
 
 // soft ownership
 // a recovered sector does not wait for the slot-0 pass to drain. ownership ends
-// at its beat 0, and its first command reaches the slices at least a cycle after
-// the last slot-0 beat, which reads the syndrome one cycle after the slices take it.
+// at its beat 0, and its first command can reach the slices with the last slot-0
+// beat, which the soft exchange port then sends with soft_syn_zero so that it
+// leaves the syndrome macro's read port to the command.
 reg        owner_valid;
 reg  [1:0] owner_group;
 reg        grant_valid_q;
