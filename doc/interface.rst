@@ -402,11 +402,12 @@ ends the exchange, or until the group is closed.
 
 Every extrinsic request returns exactly one beat on sx_ext_valid, with the same
 group, soft slot and beat number, in the order in which the requests were
-accepted. A request that goes straight to the slices returns six edges after
-the edge that accepted it, and one that waited in the input skid buffer seven. A request is refused when its group does not own the
-soft state or when the round's two update passes are not complete. A refused
-request returns zeros and is counted in EXT_REFUSED_COUNT. The values of an
-extrinsic beat are given under Extrinsic generator in the specification.
+accepted. A request that goes straight to the slices returns seven edges after
+the edge that accepted it, and one that waited in the input skid buffer eight.
+A request is refused when its group does not own the soft state or when the
+round's two update passes are not complete. A refused request returns zeros
+and is counted in EXT_REFUSED_COUNT. The values of an extrinsic beat are given
+under Extrinsic generator in the specification.
 
 The requester keeps the following rule, which the block does not check. An
 extrinsic request for soft slot j carries the LLRs that soft slot j sent in the
@@ -700,12 +701,11 @@ order is correct.
      - It is granted round-robin, starting after the last owner.
    * - A recovered sector of the owner during an update pass
      - The exchange ends at the sector's beat 0, and the pass is abandoned.
-       The hard beats wait only until no slot-0 update beat of the group is in
-       the slices, not for the rest of the pass. Later update beats of the
-       group are dropped and later extrinsic requests refused. The decision
-       on the recovered sector can come some cycles after its beat 0 is
-       accepted, so either outcome is correct for soft beats of the group
-       accepted after that beat 0. The decoder array therefore ends the
+       The hard beats do not wait for the rest of the pass. Later update
+       beats of the group are dropped and later extrinsic requests refused.
+       The decision on the recovered sector can come some cycles after its
+       beat 0 is accepted, so either outcome is correct for soft beats of the
+       group accepted after that beat 0. The decoder array therefore ends the
        exchange before it sends a recovered sector.
    * - A group close during soft exchange
      - The group gives up the soft state. Requests decided before the close
@@ -783,11 +783,12 @@ order is correct.
 Ports of xtp_slice
 ==================
 
-The slice is hardened once and placed four times. Each port is registered
-inside the slice. The budget of each port is half the clock period, which
-leaves the other half to the top. The cycle timing of each request is given
-with the units' pipelines in the specification. The parameters are SOFT_LANES,
-with a default of 64, and SCAN_CHAINS, with a default of 10.
+The slice is hardened once and placed four times. Each input goes straight to a
+register inside the slice, and each output but soft_ready comes from one. The
+budget of each port is half the clock period, which leaves the other half to
+the top. The cycle timing of each request is given with the units' pipelines
+in the specification. The parameters are SOFT_LANES, with a default of 64, and
+SCAN_CHAINS, with a default of 10.
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +986,8 @@ with a default of 64, and SCAN_CHAINS, with a default of 10.
      - north
      - clk
      - 50%
-     - Registered. Low in the U-1 cycles after an update command.
+     - Decoded from the soft input registers. Low in the U-1 cycles after an
+       update command.
    * - ext_valid
      - 1
      - out
@@ -1012,4 +1014,5 @@ The top keeps the following rules at the slice's inputs.
 
 * Commands on both lanes in one cycle for one group name one word.
 * The slot hazard rules given under Group tracker in the specification hold.
-* A soft command is presented only in a cycle in which soft_ready is high.
+* A soft command is presented only in a cycle in which soft_ready is high. The
+  slice does not check this rule.

@@ -145,6 +145,10 @@ Hierarchy
      - port registers for the LLR input and the extrinsic output, input skid
        buffer, tag alignment, ownership and pass order checks
    * - xtp_top
+     - soft launch registers
+     - one set for each slice, holding the slice's soft command and its 256
+       LLR bits, placed above the slice's north pins
+   * - xtp_top
      - hard stream ports
      - two port registers and skid buffers, beat pairing and arbitration into
        read-modify-write commands
@@ -179,8 +183,10 @@ which U is a whole number of cycles. SOFT_LANES is 64. At the first synthesis
 the slice mapped to 10,106 cells at 64 lanes, and a synthesis of the slice
 alone gave about 200 cells fewer at 32 lanes, since 32 lanes add the muxes
 that pick each half of a beat. 64 is therefore the value in the range that
-comes nearest 19,000 cells as placed. Every input and output of the slice is
-registered inside the slice.
+comes nearest 19,000 cells as placed. Every input of the slice goes straight to
+a register inside the slice, and every output but soft_ready comes from one.
+soft_ready is decoded from the soft input registers, because it must fall in
+the cycle right after an update command is on the pins.
 
 
 Units and pipelines
@@ -352,12 +358,27 @@ command, with soft_refuse set where it is refused, so every extrinsic beat comes
 back once, in order, and after the same latency. The tags (group, soft slot and
 beat) travel alongside the data to sx_ext_group, sx_ext_slot and sx_ext_beat.
 
+The port's decision is not sent to the slices directly. Each slice has its own
+set of launch registers at the top (u_soft_launch0 to u_soft_launch3), which
+load the command at the edge that ends the decision cycle and drive the slice's
+soft pins from there. The launch registers lie in the north strip above their
+slice's pins, so the path from the top into a slice is register, wire and the
+slice's input register. The LLR bits load whenever the head beat may leave
+(a beat is present and the slices' spacing allows one), and soft_valid marks
+the cycles in which the slice takes them.
+
+A slot-0 update beat that is sent in the cycle in which ownership ends reaches
+the slices one cycle after the decision, which is when the first command of the
+recovered sector that ended it can arrive. Both would read the owner's syndrome
+macro in the same cycle, so such a beat is sent with soft_syn_zero set and reads
+nothing. Its state is never used, because the exchange has ended.
+
 sx_llr_ready falls while the skid buffer is full, which happens only while the
 slices hold soft_ready low after an update beat. It also falls for one edge
 after each update beat of a running update pass, which stays within the update
 rate and leaves the skid buffer empty at the end of the pass, so that an
 extrinsic pass that follows at once is not stalled. The path of an extrinsic
-beat that goes straight to the slices takes six edges, and seven when the beat
+beat that goes straight to the slices takes seven edges, and eight when the beat
 waited in the skid buffer, as the first beats after an update pass can.
 
 .. list-table::
@@ -369,16 +390,18 @@ waited in the skid buffer, as the first beats after an update pass can.
    * - 0
      - Top port register. The beat is accepted.
    * - 1
-     - Slice input register.
+     - Launch register.
    * - 2
-     - State macro read.
+     - Slice input register.
    * - 3
-     - Slice result register.
+     - State macro read.
    * - 4
-     - Slice output register.
+     - Slice result register.
    * - 5
-     - Top output register. sx_ext_valid is high until edge 6.
+     - Slice output register.
    * - 6
+     - Top output register. sx_ext_valid is high until edge 7.
+   * - 7
      - The decoder array samples the extrinsic beat.
 
 Group tracker
@@ -459,9 +482,11 @@ sector is decided first.
 
 A RECOVER in a SOFT slot ends the soft exchange at beat 0. Ownership of the soft
 state is released at once, and the slot returns to OPEN. The recovered sector's
-first command waits only until the slices hold no slot-0 update beat of that
-group, which takes a few cycles. A RECOVER in a REBUILD slot returns the slot to
-OPEN before its read starts.
+first command does not wait for the slot-0 pass in progress. A slot-0 update
+beat sent in the cycle of the release reaches the slices together with that
+command and reads no syndrome (see Soft exchange port), and later update beats
+of the group are dropped. A RECOVER in a REBUILD slot returns the slot to OPEN
+before its read starts.
 
 **Completion.** A slot in OPEN is complete when every member of its mask is
 received or failed, no stream is in the middle of a sector naming the slot, and
@@ -513,9 +538,10 @@ of a closed group that are still in the slice pipeline land in the macro, but
 neither their data nor their flags affect the next group opened in that slot.
 
 **Slot hazards.** In any one cycle at most one of a command (a pair counts as
-one), a rebuild read and a slot-0 update targets one group's syndrome macro. No
-slot-0 update of a group is sent while commands of that group are in the slice
-pipeline, and no command of a group while its slot-0 update beats are.
+one), a rebuild read and a slot-0 update that reads the syndrome targets one
+group's syndrome macro. No slot-0 update of a group is sent while commands of
+that group are in the slice pipeline, and no command of a group while its
+slot-0 update beats that read the syndrome are.
 
 Rebuild
 -------
@@ -772,7 +798,8 @@ decap aside, over the core area that the macros leave free.
 The slices stand in one row under a north strip, with channels of at most
 12 um between them. Each slice takes its part of the soft bus straight down
 from the north pins above it, so the soft bus crosses no other slice. The north
-strip holds the soft exchange registers within about 40 um of their pins.
+strip holds the soft exchange registers within about 40 um of their pins, and
+each slice's launch registers above that slice's soft pins.
 Below the row, the hard stream pipeline lies west, the rebuild unit east with
 both 256x128 macros on the east edge and their pins facing west, and the
 tracker and register port south. The top's cells spread over the area that the
@@ -904,7 +931,7 @@ Targets
    * - static IR drop
      - at most 3% per rail at 1.25 times virus power
    * - extrinsic latency
-     - at most 8 cycles without contention, 6 planned
+     - at most 8 cycles without contention
    * - scan chains
      - at most 400 flops each
    * - hard_sector_cycles and extrinsic_sector_cycles
@@ -958,3 +985,20 @@ that gives the reason names the change.
        the designed clock tree, on paths from the tracker's owner register to
        the slices' soft_valid, of which 240 ps were wire from the tracker to
        the north strip (runs/top-clock.rst).
+   * - The soft command leaves the top from launch registers, one set for each
+       slice (u_soft_launch0 to u_soft_launch3) with the slice's 256 LLR bits,
+       instead of straight from the soft exchange port's decision. The slice
+       takes soft_valid into its input register before any logic and counts its
+       command spacing from that register. A slot-0 update beat sent as
+       ownership ends carries soft_syn_zero. The extrinsic latency is one edge
+       longer (7 straight, 8 from the skid buffer).
+     - The port's decision drove soft_valid and soft_refuse of all four slices
+       across the die, and soft_valid went on through the slice's input logic
+       to soft_ready_q, the spacing counter, soft_valid_q and the LLR clock
+       gate. Setup missed by 174.3 ps at SS (run top-route) and by 140.5 ps at
+       global route (run top-clock), and flat timing missed by 246.5 ps through
+       15 cells of the slice's input logic to soft_ready_q (runs slice-route
+       and top-route). Without the soft_syn_zero rule the bench run
+       +test=recover rebuilt a wrong sector, because the last slot-0 beat and
+       the recovered sector's first command then read one syndrome macro in
+       the same cycle.
