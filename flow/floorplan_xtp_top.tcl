@@ -133,9 +133,8 @@ set cell_area [cell_area [$block getInsts]]
 set strip_registers [port_registers sx_*]
 set strip_area [cell_area $strip_registers]
 
-# Outline. The slice row sets the width and the rebuild buffers, stacked on the east edge below
-# the row, set the depth of the south part; the north strip is as deep as its registers need.
-# Whichever of width and height is short of the aspect ratio then grows.
+# Outline. The slice row sets the width and the aspect ratio the height; the north strip is as
+# deep as its registers need, and the rebuild buffers stand side by side below the row.
 set row_height 0.270
 set x_grid 0.432
 set row_width [expr {$block_count * $slice_width + ($block_count - 1) * $slice_channel_um}]
@@ -143,7 +142,7 @@ set strip_depth [snap_up [expr {max($north_strip_min_um, $strip_area / ($row_wid
 if {$strip_depth > $north_strip_max_um} {
     error "north strip needs $strip_depth um, more than $north_strip_max_um"
 }
-set ram_stack [expr {2 * $ram_height + 3 * $macro_halo_um}]
+set ram_stack [expr {$ram_height + 2 * $macro_halo_um}]
 set rest_area [expr {$cell_area - $strip_area}]
 set width [expr {$row_width + 2 * $side_margin_um}]
 set south [expr {max($ram_stack, $rest_area / $top_utilization / $width)}]
@@ -185,14 +184,16 @@ for {set index 1} {$index < [llength $slice_x]} {incr index} {
 }
 set row_top [expr {$row_y + $slice_height}]
 
-# rebuild buffers stacked on the east edge below the row, pins facing west
+# Rebuild buffers side by side at the south-east corner, pins facing west. Their obstructions
+# end at M4, so the eastern buffer's nets leave its pins in the gap on M5 and cross the western
+# one on M6.
 set ram_x [expr {$width - $ram_width}]
-set ram_y [expr {$core_bottom + $macro_halo_um}]
-foreach inst $rams {
-    place_on_grid $inst $ram_x [snap_up $ram_y 0.048] R0
-    set ram_y [expr {$ram_y + $ram_height + $macro_halo_um}]
+set ram_y [snap_up [expr {$core_bottom + $macro_halo_um}] 0.048]
+foreach inst [lreverse $rams] {
+    place_on_grid $inst $ram_x $ram_y R0
+    set ram_x [expr {$ram_x - $ram_width - $ram_gap_um}]
 }
-set ram_top $ram_y
+set ram_top [expr {$ram_y + $ram_height + $macro_halo_um}]
 
 set top_util [expr {100.0 * $cell_area / ($width * ($core_top - $core_bottom) - $block_count * $slice_width * $slice_height - [llength $rams] * $ram_width * $ram_height)}]
 puts [format "outline %.3f x %.3f um, aspect %.3f: slices %.3f x %.3f um, channels %s um, north strip %.2f um, south part %.2f um" \

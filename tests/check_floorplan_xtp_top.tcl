@@ -36,7 +36,7 @@ set height [um [$die yMax]]
 set aspect [expr {$width / $height}]
 expect {abs($aspect - $aspect_ratio) <= 0.05 * $aspect_ratio} {aspect $aspect against $aspect_ratio}
 
-# macros: the slices in one row, channels, orientations, buffers on the east edge facing west
+# macros: the slices in one row, channels, orientations, buffers side by side at the east edge facing west
 set slices {}
 set buffers {}
 foreach inst [$block getInsts] {
@@ -63,11 +63,15 @@ for {set index 0} {$index < [llength $slices]} {incr index} {
         expect {$channel > 0 && $channel <= 12.0} {channel of $channel um before [$inst getName]}
     }
 }
+set buffers [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $buffers]
 foreach inst $buffers {
     expect {[$inst getOrient] eq "R0"} {[$inst getName] pins face [expr {[$inst getOrient] eq "MY" ? "east" : "elsewhere"}]}
-    expect {[[$inst getBBox] xMax] == [$die xMax]} {[$inst getName] is off the east edge}
     expect {[[$inst getBBox] yMax] <= [[[lindex $slices 0] getBBox] yMin]} {[$inst getName] is not below the slice row}
+    expect {[[$inst getBBox] yMin] == [[[lindex $buffers 0] getBBox] yMin]} {[$inst getName] is not beside the other buffer}
 }
+expect {[[[lindex $buffers end] getBBox] xMax] == [$die xMax]} {[[lindex $buffers end] getName] is off the east edge}
+set ram_gap [um [expr {[[[lindex $buffers end] getBBox] xMin] - [[[lindex $buffers 0] getBBox] xMax]}]]
+expect {abs($ram_gap - $ram_gap_um) < 0.05} {gap of $ram_gap um between the rebuild buffers against $ram_gap_um}
 
 # pins: interface sides, the clock mid-south, each slice's soft bits above that slice
 proc side {bterm} {

@@ -15,13 +15,14 @@ set synth_clock_ps 1000
 set floorplan_script flow/floorplan_xtp_top.tcl
 set aspect_ratio 1.3
 set slice_channel_um 10.0
-set side_margin_um 30.0
+set side_margin_um 10.0
 set core_margin_um 2.16
 set north_strip_density 0.45
 set north_strip_min_um 15.0
 set north_strip_max_um 40.0
 set top_utilization 0.35
 set macro_halo_um 2.0
+set ram_gap_um 8.0
 set pin_layers {M4 M5}
 
 # power grid

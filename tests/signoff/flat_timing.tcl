@@ -83,10 +83,13 @@ read_parasitics
 read_sdc constraints/xtp_slice/derates.sdc
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every
-# gated register untimed in shift mode, so only the scan flops' own SE pins are held there.
+# gated register untimed in shift mode, so only the scan flops' own SE pins are held there. The
+# clock gates' SE checks are then disabled instead: the mode holds scan_en at 1, so no edge
+# reaches them in shift, as sign-off's own case analysis has it.
 if {$signoff_mode eq "shift"} {
     unset_case_analysis [get_ports $scan_enable_port]
     set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+    set_disable_timing -from CLK -to SE [get_lib_cells */ICG*]
 }
 
 # a case under tests/cases spoils the constraints here, to show that a miss is caught
