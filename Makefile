@@ -116,12 +116,16 @@ $(SLICE_REPORT): $(SLICE_PLACE)
 	$(call run_stage,6_report_shift,SIGNOFF_MODE=shift openroad -exit flow/report.tcl)
 	$(call slice_done,report)
 
-# the placed slice against its floorplan and scan targets, and once against a rotated macro
+# the placed slice against its floorplan and scan targets, and once each against a rotated macro
+# and an extra macro that lifts the utilization
 slice-check: $(SLICE_PLACE)
 	$(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb openroad -exit tests/check_floorplan.tcl
 	! $(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb CASE=tests/cases/xtp_slice_rotated_macro.tcl \
 	    openroad -exit tests/check_floorplan.tcl > $(SLICE_BUILD)/check_bad_case.log 2>&1
 	grep -q "macro orientation" $(SLICE_BUILD)/check_bad_case.log
+	! $(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb CASE=tests/cases/xtp_slice_extra_macro.tcl \
+	    openroad -exit tests/check_floorplan.tcl > $(SLICE_BUILD)/check_utilization_case.log 2>&1
+	grep -q "utilization .* lies more than 2 points from the target" $(SLICE_BUILD)/check_utilization_case.log
 
 slice-early: $(SLICE_PLACE)
 	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/5_place.odb

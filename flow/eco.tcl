@@ -49,12 +49,129 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $swapped cells moved to the faster flavour"
 report "after the flavour swap"
 
-# Hold is not mended here yet. Buffers added to the routed slice had the detailed router route
-# every net again (291,734 markers at 30%), so the misses that remain are listed open.
+# Slew, capacitance and hold mended on the routed database. The router is kept to the nets
+# that the repairs touch: their wires are destroyed inside an incremental global route, and
+# every other net keeps its wires. Buffers added without this had the detailed router route
+# every net again.
+if {[info exists eco_routed_repair] && $eco_routed_repair} {
+    proc cell_state {} {
+        set state {}
+        foreach inst [$::block getInsts] {
+            dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        return $state
+    }
+
+    set fill_pattern {^(FILLER|DECAP)}
+    foreach inst [$block getInsts] {
+        if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set before [cell_state]
+    set nets_before {}
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+            expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    report "after repair_design"
+    unset_dont_use [get_lib_cells */$hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+    set_dont_use [get_lib_cells */$hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+    report "after hold repair"
+
+    # only new and resized cells move in legalization
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # nets whose pins changed or whose cells moved lose their wires
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+        if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins} {
+            dict set touched [$net getName] $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+                dict set touched [$net getName] $net
+                break
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
+
+    set fill {}
+    foreach flavor $flavors {
+        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill ${name}[cell_suffix $flavor]
+        }
+    }
+    filler_placement $fill
+    global_connect
+
+    # The router can stop on a pin without an access point (DRT-1231) on a net beside the
+    # changes. The nets of cells next to the changed ones then lose their wires too and the
+    # route runs again.
+    if {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+        puts "eco: detailed route stopped: $message"
+        set near [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+        set again {}
+        foreach inst $changed {
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near ||
+                    [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                        dict set again [$net getName] $net
+                    }
+                }
+            }
+        }
+        global_route -start_incremental
+        dict for {name net} $again {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        puts "eco: [dict size $again] nets beside the changes routed again"
+        detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1
+    }
+    stage_time eco_route $start
+}
+
 foreach mode {func shift} {
     read_constraints $mode
     read_parasitics
-    report "$mode after the flavour swap"
+    report "$mode after the ECO"
 }
 
 global_connect

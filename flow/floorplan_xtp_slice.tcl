@@ -34,7 +34,8 @@ proc bus {name} {
     return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
 }
 
-# outline from the cell area, with each flop already counted as its scan twin
+# Outline from the area of every instance, macros included, with each flop already counted as
+# its scan twin. This is the figure that report_design_area gives over the core.
 set cell_area 0.0
 set macro_area 0.0
 set scan_extra [expr {[master_area [$db findMaster SDFHx1_ASAP7_75t_L]] - [master_area [$db findMaster DFFHQNx1_ASAP7_75t_L]]}]
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
 set width [expr {sqrt($core_area / $aspect_ratio)}]
@@ -72,8 +73,8 @@ set core_margin $row_height
 set height [expr {$height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 0 $core_margin $width [expr {$height - $core_margin}]] -site $site
-puts [format "outline %.3f x %.3f um: cells %.1f um2, macros %.1f um2, free area used %.1f%%" $width $height \
-    $cell_area $macro_area [expr {100.0 * $cell_area / ($width * ($height - 2 * $core_margin) - $macro_area)}]]
+puts [format "outline %.3f x %.3f um: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $width $height \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_margin))}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # a macro's M4 pins stand on M4 tracks when its origin is on the 48 nm grid
@@ -86,11 +87,12 @@ proc place_on_track {inst x y orientation} {
 # Soft state: two columns flush with the west and east edges, pins facing the central channel.
 # A lane reads and writes the same half of both pairs, so those two macros face each other
 # across the channel: pair 0 in the west column, pair 1 in the east, first halves on top.
+# Stacked macros keep a gap of a few M4 tracks, since the lower one's top pin ends at its edge.
 set state [macros_of fakeram7_64x256]
 set state_top [expr {$height - $soft_band_um}]
 foreach inst $state index {0 1 2 3} {
     set row [expr {$index % 2}]
-    set y [expr {$state_top - ($row + 1) * $state_height}]
+    set y [expr {$state_top - ($row + 1) * $state_height - $row * $state_gap_um}]
     if {$index / 2 == 0} {
         place_on_track $inst 0 $y MY
     } else {
@@ -99,7 +101,7 @@ foreach inst $state index {0 1 2 3} {
 }
 set channel_left $state_width
 set channel_right [expr {$width - $state_width}]
-set state_bottom [expr {$state_top - 2 * $state_height}]
+set state_bottom [expr {$state_top - 2 * $state_height - $state_gap_um}]
 puts [format "soft channel %.2f um wide" [expr {$channel_right - $channel_left}]]
 
 # syndrome: two facing pairs in the south part, each pair around its own channel

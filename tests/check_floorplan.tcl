@@ -32,39 +32,26 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# utilization of the area that macros leave free, taps and fill aside
-set cell_area 0.0
-set macro_area 0.0
+# utilization as report_design_area counts it: every instance, macros included, over the core
+set instance_area 0.0
 set macros_placed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
         lappend macros_placed $inst
-    } elseif {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + $area}]
     }
 }
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-set used [expr {100.0 * $cell_area / $free}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used [expr {100.0 * $instance_area / $core_area}]
 set target [expr {100.0 * $utilization}]
 set width [um [$die dx]]
-set state_width [um [[[ord::get_db] findMaster fakeram7_64x256] getWidth]]
-set floor [expr {2 * $state_width + $soft_channel_min_um}]
-puts [format "utilization %.1f%% of %.1f um2 free (target %.0f%%), outline %.2f x %.2f um" \
-    $used $free $target $width [um [$die dy]]]
-if {$used > $target + 8.0} {
-    miss [format "utilization %.1f%% is far above the %.0f%% that sized the outline" $used $target]
-} elseif {$used < $target - 1.0} {
-    if {abs($width - $floor) < 0.06} {
-        puts [format "note: the soft channel floor (%.1f um) sets the width, so the utilization stays below %.0f%%" \
-            $soft_channel_min_um $target]
-    } else {
-        miss [format "utilization %.1f%% is below the target %.0f%%" $used $target]
-    }
+puts [format "utilization %.1f%% of %.1f um2 of core (target %.0f%%), outline %.2f x %.2f um" \
+    $used $core_area $target $width [um [$die dy]]]
+if {abs($used - $target) > 2.0} {
+    miss [format "utilization %.1f%% lies more than 2 points from the target %.0f%%" $used $target]
 }
 set ratio [expr {[um [$die dy]] / $width}]
 if {abs($ratio - $aspect_ratio) > 0.02} {

@@ -16,6 +16,7 @@ set aspect_ratio 2.0
 set soft_band_um 10.0
 set soft_channel_min_um 22.0
 set macro_halo_um 1.0
+set state_gap_um 0.288
 set syndrome_channel_um 12.0
 set channel_density 70
 set pin_layers {M4 M5}
@@ -27,6 +28,9 @@ set band_ports {soft_valid soft_extrinsic soft_slot soft_refuse soft_syn_zero so
 
 # power grid
 set pdn_script flow/pdn_xtp_slice.tcl
+set core_strap_pitch_um 5.4
+set syndrome_strap_pitch_um 0.72
+set state_strap_pitch_um 2.7
 
 # scan
 set scan_chains 10
@@ -39,6 +43,7 @@ set scan_sync_first {*stage1_q*}
 # placement
 set top_layer M6
 set place_density 0.62
+set scan_reorder 1
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 
@@ -46,8 +51,15 @@ set clock_layers {M4 M6}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_pull_um 5.0
+set tree_slew_margin 25
 set hold_margin_ps 10
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 set route_adjustments {M2-M4 0.15 M5-M6 0.05}
+
+# routed ECO
+set eco_routed_repair 1
+set eco_slew_margin 10
 
 # run
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
