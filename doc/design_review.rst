@@ -242,3 +242,235 @@ for the plan, and each was settled as given below.
        the rest of the domain one cycle later.
      - +test=core_reset, with rst_n asserted 400 ps before an edge with every
        port busy, and the handshake edge check of every run.
+
+
+Review of the soft launch registers
+===================================
+
+This change (commits 4ad8394 and 53fef3d) sends each slice's soft command from
+its own set of launch registers at the top, registers soft_valid in the slice
+before any logic, decodes soft_ready from the slice's input registers, adds a
+stage to the extrinsic tags, and sends a slot-0 update beat with soft_syn_zero
+when it leaves in the cycle in which ownership ends. It was read against the
+specification, the interface document and the requirements, by a reviewer
+with no part in it. The reading covered rtl/xtp_top_soft_launch.v,
+rtl/xtp_top_soft_port.v, rtl/xtp_slice_input.v, the soft ownership part of
+rtl/xtp_top_tracker.v, the hard port's command register, the slice's syndrome
+read enable, the scan step's chain split, the runs table and the records of
+runs top-route and top-clock.
+
+The testbench was compiled with Verilator at commit 82d6185 and the runs
++test=workload, +test=soft, +test=recover and +test=core_reset passed. The
+workload run gave hard_sector_cycles 128, soft_sector_cycles 254,
+extrinsic_sector_cycles 128 and extrinsic_latency_cycles 8.
+
+The following were worked through and hold. The recovered sector's release
+comes in the cycle in which its beat 0 arrives (cycle r), and its first command
+is on the slice pins in cycle r+1 and reads the syndrome at the end of r+2. The
+slot-0 beat sent in cycle r reads at the same edge, and soft_syn_zero removes
+its read enable, while a beat sent in r-1 reads at the end of r+1 and a beat in
+r+1 is dropped by the port's owner copy. The top's copy of the spacing and the
+slice's own counter are shifted by the same stage, so the slices see update
+commands exactly U cycles apart. The launch registers clear their valid with
+the logic reset and the tags are cleared with it, so no extrinsic beat leaves
+after a reset. The paths that failed in run top-route now end at a launch
+register in the top, with a whole cycle instead of the slice's half, although
+no run has timed them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked for
+     - Covering test or run
+   * - 1
+     - owner_release is decoded in the tracker, south of the slice row, from
+       the hard beat that arrived at the last edge. It now also feeds the
+       soft_syn_zero register of all four launch sets, which lie above the
+       slices across the whole north strip. In run top-clock the owner copy,
+       which takes the same release, missed setup by 108.4 ps when it was
+       moved all the way to its loads, and the new path reaches farther.
+     - medium
+     - Time the path at global route on this RTL. If it misses, remove it
+       rather than repair it: hold a recovered sector's first command one
+       cycle, so that the beat sent in the release cycle reads the syndrome
+       first, and drop owner_release from soft_syn_zero.
+     - The top's global-route timing on this RTL, and +test=recover.
+   * - 2
+     - Nothing places a launch register set above its own slice. The
+       floorplan sets no region and the floorplan check measures only the
+       port registers, so a set placed beside the soft port would bring back
+       the wire from one point to four slices.
+     - low
+     - The floorplan check measures each launch register's distance to its
+       slice's soft pin and fails beyond the north strip's 40 um, with a
+       case under tests/cases that makes it fail once.
+     - The floorplan check on the next placed top.
+   * - 3
+     - In the slice, soft_valid still drives the enable of the LLR clock gate
+       (u_soft_gate) beside soft_valid_q. That path ends at a clock gate,
+       whose clock comes earlier than its flops' clock, while the
+       specification and the interface say that every slice input goes
+       straight to a register.
+     - low
+     - Name the clock gate enable as the one exception in both documents, and
+       give its slack in the slice's run and in flat timing.
+     - The slice's sign-off timing and the flat timing script.
+   * - 4
+     - Every one of the 896 extrinsic beats of +test=workload returned after
+       8 edges and none after 7 (histogram of the run with +spans). This
+       fits a skid buffer that fills when the first extrinsic beat meets the
+       spacing after the last update beat, and that a port taking one beat a
+       cycle never empties, so the whole pass runs one edge late. The limit
+       of 8 is met with no margin, and the specification says that only the
+       first beats after an update pass wait.
+     - low
+     - Either empty the skid buffer at the change from update to extrinsic
+       beats, so that 7 edges is the normal figure, or state in the
+       specification and the interface that a pass that follows an update
+       pass at once returns after 8 edges.
+     - +test=workload, extrinsic_latency_cycles and the latency histogram.
+   * - 5
+     - The top leaves soft_ready of all four slices unconnected and paces
+       the soft commands by its own copy of the slices' spacing, and the
+       slice does not check the rule. No testbench check compares the two,
+       so a difference shows only as wrong extrinsic values, if at all.
+     - low
+     - An assertion in the top testbench that soft_valid is high at a
+       slice's pins only while that slice's soft_ready is high, seen to fail
+       once on a case.
+     - Top testbench, every run.
+   * - 6
+     - The launch registers add 4 x 270 flops and the tag stage 11 to the
+       6,480 flops of run top-route, so the top's 19 clk chains hold about
+       396 flops each against 400. The count
+       of chains is fixed by the width of scan_in and scan_out, and the scan
+       step stops when the flops need more chains than there are ports, so
+       about 76 more flops stop the flow. The specification still gives 6,392
+       flops and 17 chains under sizes, and 16 chains with SCAN_PORTS = 56
+       under scan, against 60 ports in the RTL and the interface.
+     - low
+     - Give the flop count of the next synthesis and the chain use in the
+       specification, and decide now whether the top takes more chain ports
+       while the pins and the testbench can still follow.
+     - The scan step's chain report and the scan shift simulation.
+   * - 7
+     - Finding 4 of the plan's review and case 3 of the second review still
+       say that the recovered sector's commands wait until no slot-0 update
+       beat is in the slices, and the interface says that a stream waits for
+       a few cycles when a recovered sector ends a soft exchange. The
+       specification now says that the commands do not wait.
+     - low
+     - Bring those rows and the interface text to the design, or to the fix
+       of finding 1 if the command is held.
+     - +test=recover.
+
+Not checked: synthesis, placement or timing of the new RTL, flat timing,
+mutants, coverage, the scan shift and four-state simulations, and a top built
+with 32 lanes, in which a beat could wait longer in the skid buffer.
+
+
+Review of the top outline
+=========================
+
+This change (commit 82d6185) places the two 256x128 rebuild buffers side by
+side at the south-east corner with a gap of 8 um, sets the side margins to
+10 um, and derives the outline from the slice row at 1.3:1. It was read against
+the specification, the interface document and the requirements, by a
+reviewer with no part in it. The reading covered flow/floorplan_xtp_top.tcl,
+flow/settings/xtp_top.tcl, flow/pdn_xtp_top.tcl, flow/bumps_xtp_top.tcl,
+tests/check_floorplan_xtp_top.tcl, its case under tests/cases, the change to
+tests/signoff/flat_timing.tcl in the same commit, and the fakeram_256x128 LEF
+of the ASAP7 platform. No flow stage was run.
+
+The outline was recomputed from the script. On the pass-1 slice
+(88.51 x 177.66 um) the row is 4 x 88.51 + 3 x 10 = 384.04 um, and the width
+with the margins 404.04 um, 404.352 um on the 0.432 um grid. The height at
+1.3:1 is 310.8 um, 311.04 um after the core is put on whole rows, which gives
+1.300:1 and 125,770 um2. The aspect sets the height, because the south part
+needs only 88 um for a buffer with its halos, and the top's 4,300 um2 of cells
+(runs table, run top-place) at the 35% density of the south part need
+about 25 um. On a
+slice of 93 x 187 um the outline is 422.064 x 324.81 um, or 137,090 um2,
+which is 19% under the goal of 170,000 um2. The channels are 10 um, within
+0.22 um after the grid, against the limit of 12 um.
+
+Pin room holds on every edge at three tracks a pin. On the west edge the 544
+hard stream pins need 1,632 M4 tracks, and the span below the slice row
+(108.0 um, about 112.4 um on the larger slice) gives 2,250. On the east edge
+the 134 rebuilt-sector pins need 402 tracks, and the span from above the
+buffers to the top of the row (197.7 um) gives about 4,100. On the south edge
+the 78 register port pins take 190 um west of the clock and the 42 reset and
+scan pins the part east of it, beside the slices' 80 scan pins under the
+slices. The north edge is unchanged, with the 24 soft control pins in the
+10 um channel between slices 1 and 2 (208 tracks for 72). The buffer LEF
+(16.72 x 84 um) has its 265 signal pins on M4 on its west edge and its
+obstructions on M1 to M4, so the eastern buffer's nets leave into the gap on
+M4, rise to M5 there and can cross the western buffer on M6. Over each buffer
+the buffers' own grid stacks vias from the M4 supply bars (one every 0.384 um)
+to M7 straps at a 1.35 um pitch, which blocks about half of the 1,312 M6
+tracks across a buffer and leaves about 650 for 265 nets.
+
+The change to flat timing disables the clock gates' CLK to SE checks in shift
+mode. scan_en is a constant 1 in that mode by the sign-off constraints' own
+case analysis, so no check that sign-off makes is lost, and the reason is
+written beside the command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked for
+     - Covering test or run
+   * - 1
+     - signoff/xtp_top.bumps.toml, which sign-off's IR check reads, still
+       holds the bump feed points of the 485.14 x 373.14 um die. 585 of its
+       1,995 points lie outside a 404.352 x 311.04 um die, and the rest are
+       no longer under the M9 straps, since the VDD array's east column moves
+       from 22.6 um to 41.9 um (modulo 50 um) from the west edge.
+     - medium
+     - Regenerate the file (make top-bumps) from the new floorplan and commit
+       it with the outline. Estimate the drop on the new floorplan again,
+       since the top's cells now stand on about 30% less area.
+     - make top-bumps, the floorplan IR estimate, and sign-off's IR check at
+       the top.
+   * - 2
+     - The specification still derives the old outline. Its sizes give
+       485.1 x 373.1 um and two stacked buffers taking 168 of 180 um, and its
+       floorplan puts both buffers on the east edge. The plan's 170,000 um2
+       goal was derived with 30 um side margins, and the flow now uses 10 um
+       with no written reason.
+     - medium
+     - Derive the new outline in the specification (row, margins, aspect,
+       south part, the buffers side by side with their gap) with the figures
+       on the pass-1 slice and on the 53% slice, and give the reason for the
+       10 um margins.
+     - The floorplan stage's outline line and the floorplan check.
+   * - 3
+     - The floorplan check's new rules (both buffers on one row, the 8 um gap,
+       the eastern buffer at the die edge) have no case that makes them fail.
+       The case under tests/cases only turns one buffer to MY.
+     - low
+     - Extend the case so that one buffer moves off the row or the gap, and
+       show each new rule failing once.
+     - The floorplan check with that case.
+   * - 4
+     - The routing of the eastern buffer's 265 nets through the gap and over
+       the western buffer rests on the count above. No global or detailed
+       route has been run on this floorplan.
+     - low
+     - Before the outline is final, read the global-route congestion map
+       around both buffers and the router's markers at the eastern buffer's
+       pins, and widen the gap if it congests.
+     - The next top run at global route and detailed route.
+
+Not checked: any flow stage on the new outline, the placement density of the
+smaller south part, the clock tree to the buffers in their new places, and
+the drop at the buffers. The flat-timing figure in shift mode with the
+disabled checks was not run.
