@@ -222,9 +222,13 @@ targets: $(SLICE_FINAL) $(TOP_FINAL)
 	grep -q "^xtp_top aspect: .*: FAIL" build/measure/targets_damaged_top.log
 	grep -q "^xtp_top channel u_slice2 to u_slice3: .*: FAIL" build/measure/targets_damaged_top.log
 	grep -q "^xtp_top SLVT share: .*: FAIL" build/measure/targets_damaged_top.log
-	! CASE=tests/cases/targets_damaged_slice.tcl CHECKS="floorplan cells ir" OUT=build/measure/targets_damaged_slice \
+	! CASE=tests/cases/targets_damaged_slice.tcl LEVELS=xtp_slice CHECKS="floorplan cells" OUT=build/measure/targets_damaged_slice \
 	    bash tests/signoff/targets.sh > build/measure/targets_damaged_slice.log 2>&1
 	grep -q "^xtp_slice aspect: .*: FAIL" build/measure/targets_damaged_slice.log
 	grep -q "^xtp_slice SLVT share: .*: FAIL" build/measure/targets_damaged_slice.log
-	grep -q "^xtp_slice IR drop VDD: .*: FAIL" build/measure/targets_damaged_slice.log
-	grep -q "^xtp_top IR drop VDD of both levels: .*: FAIL" build/measure/targets_damaged_slice.log
+	! CASE=tests/cases/targets_ir_high_drop.tcl CHECKS=ir OUT=build/measure/targets_ir_high_drop \
+	    bash tests/signoff/targets.sh > build/measure/targets_ir_high_drop.log 2>&1
+	grep -q "^xtp_top IR drop VDD of both levels: .*: FAIL" build/measure/targets_ir_high_drop.log
+	! CASE=tests/cases/targets_ir_cut_report.tcl CHECKS=ir OUT=build/measure/targets_ir_cut_report \
+	    bash tests/signoff/targets.sh > build/measure/targets_ir_cut_report.log 2>&1
+	grep -q "^FAIL: .*xtp_top_cut.json cannot be read" build/measure/targets_ir_cut_report.log

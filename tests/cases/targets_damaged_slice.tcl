@@ -2,12 +2,6 @@ if {$design ne "xtp_slice"} {
     return
 }
 
-# the SRAMs drawing ten times their estimates
-if {"ir" in $checks} {
-    set sram_mw [dict map {master milliwatts} $sram_mw {expr {10 * $milliwatts}}]
-    return
-}
-
 # 6,000 SLVT buffers more, which overfill the slice
 read_lef [cell_lefs SLVT]
 set buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]

@@ -1,4 +1,4 @@
-if {$design ne "xtp_top" || "ir" in $checks} {
+if {$design ne "xtp_top"} {
     return
 }
 

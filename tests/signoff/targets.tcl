@@ -1,4 +1,3 @@
-source flow/common.tcl
 set start [clock milliseconds]
 
 # the specification's targets, set ahead of any case that changes them
@@ -9,19 +8,14 @@ set channel_max_um 12.0
 set slvt_max_pct 25.0
 set ir_scale 1.25
 set ir_limit_pct 3.0
-set sram_mw {fakeram7_64x256 4.0 fakeregfile_128x64 2.5 fakeram_256x128 3.5}
 
 # The slice's utilization passes from one point under its 53% to eight over, the band that the
 # floorplan check allows the placed slice, and its aspect within 1%.
 set slice_utilization_band {52.0 61.0}
 set slice_aspect_tolerance 0.02
 
-# the levels' shares of 0.4% and 2.0% at virus power, at 1.25 times that power
-set ir_share_pct {xtp_slice 0.5 xtp_top 2.5}
-
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/measure/targets"}]
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "floorplan cells clock"}]
-set nets [expr {[info exists ::env(NETS)] ? $::env(NETS) : "VDD VSS"}]
 file mkdir $out
 
 # An input that cannot be read ends the session with exit code 2, and a missed target with 3,
@@ -31,28 +25,6 @@ proc cannot_run {text} {
     exit 2
 }
 
-if {![file exists $build/9_final.odb]} {
-    cannot_run "$build/9_final.odb is missing"
-}
-
-# Timing needs the Liberty views, while the grid analysis runs without them, like the signoff
-# run's: with Liberty read, the solver showed 200 mV of drop in the slice at no power at all.
-if {"ir" in $checks && "clock" in $checks} {
-    cannot_run "the clock figures and the drop need sessions of their own"
-}
-if {"ir" in $checks} {
-    read_db $build/9_final.odb
-} else {
-    load_stage 9_final.odb
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# a case under tests/cases damages the layout or the limits here, to show that a miss is caught
-if {[info exists ::env(CASE)]} {
-    source $::env(CASE)
-}
-
 set misses 0
 proc target {name value limit pass} {
     set verdict [expr {$pass ? "PASS" : "FAIL"}]
@@ -60,6 +32,100 @@ proc target {name value limit pass} {
     if {!$pass} {
         incr ::misses
     }
+}
+
+# Static drop at 1.25 times virus power. Drop is linear in current, so each level's figure is
+# its own sign-off ir check's worst drop per net, taken 1.25 times, and the two levels add.
+# This part needs no layout and runs in tclsh.
+if {"ir" in $checks} {
+    package require json
+    if {$checks ne "ir"} {
+        cannot_run "the drop is judged in a session of its own"
+    }
+    set design xtp_top
+    set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+    set reports {}
+    foreach level {xtp_slice xtp_top} {
+        dict set reports $level $signoff_out/$level/report.json
+    }
+
+    # a case under tests/cases may put a damaged copy of a report in place here
+    if {[info exists ::env(CASE)]} {
+        source $::env(CASE)
+    }
+
+    set nets {VDD VSS}
+    set drops {}
+    dict for {level path} $reports {
+        if {![file exists $path]} {
+            cannot_run "$path is missing: run signoff on $level first (make signoff-[string map {xtp_ {}} $level])"
+        }
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[catch {json::json2dict $text} report]} {
+            cannot_run "$path cannot be read as JSON: [lindex [split $report \n] 0]"
+        }
+        if {![dict exists $report top] || [dict get $report top] ne $level} {
+            cannot_run "$path is not a report on $level"
+        }
+        if {![dict exists $report checks ir status]} {
+            cannot_run "$path holds no ir check: its run left it out"
+        }
+        set status [dict get $report checks ir status]
+        if {$status ni {pass fail}} {
+            cannot_run "the ir check in $path did not run to a result ($status)"
+        }
+
+        # items drop/NET, whose text begins with the percentage and names the worst place
+        foreach item [dict get $report checks ir items] {
+            if {![regexp {^drop/(\S+)$} [dict get $item name] -> net]} continue
+            set text [dict get $item text]
+            if {![regexp {^([0-9.eE+-]+) %} $text -> percent] || ![string is double -strict $percent]
+                || ![regexp {([0-9.eE+-]+) mV at (\S+)} $text -> millivolts place]} {
+                cannot_run "$path: drop/$net reads \"$text\", which gives no drop"
+            }
+            dict set drops $level $net [list $percent $millivolts $place]
+        }
+        foreach net $nets {
+            if {![dict exists $drops $level $net]} {
+                cannot_run "$path gives no drop on $net"
+            }
+        }
+        puts "$level ir report: $path, verdict [dict get $report verdict], ir check $status, figure"
+    }
+
+    foreach net $nets {
+        set sum 0.0
+        set parts {}
+        foreach level {xtp_slice xtp_top} {
+            lassign [dict get $drops $level $net] percent millivolts place
+            set scaled [expr {$ir_scale * $percent}]
+            set sum [expr {$sum + $scaled}]
+            lappend parts [format %.2f%% $scaled]
+            puts [format "%s IR drop %s: %.3f%% (%.2f mV) at virus power, %.3f%% at %.2f times, worst at %s, figure" \
+                $level $net $percent $millivolts $scaled $ir_scale $place]
+        }
+        target "IR drop $net of both levels" [format "%s = %.2f%% at %.2f times virus power" [join $parts " + "] \
+            $sum $ir_scale] "[format %.0f $ir_limit_pct]%" [expr {$sum <= $ir_limit_pct}]
+    }
+    puts [format "stage targets: %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+    exit [expr {$misses ? 3 : 0}]
+}
+
+source flow/common.tcl
+
+if {![file exists $build/9_final.odb]} {
+    cannot_run "$build/9_final.odb is missing"
+}
+
+load_stage 9_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a case under tests/cases damages the layout or the limits here, to show that a miss is caught
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
 }
 
 proc um {value} {
@@ -212,178 +278,6 @@ if {"clock" in $checks} {
                 $design $name $corner $early $late [expr {$late - $early}] [llength $ports]]
         }
     }
-}
-
-if {"ir" ni $checks} {
-    stage_time targets $start
-    exit [expr {$misses ? 3 : 0}]
-}
-
-# power at virus load
-# The signoff run's power report of the workload is taken where it exists, and the plan's
-# figures otherwise. The SRAMs draw their estimates on top, like the signoff run adds them.
-proc instance_power {level} {
-    set file build/signoff/$level/power/instances.tsv
-    if {![file exists $file]} {
-        return {}
-    }
-    set power {}
-    set table [open $file]
-    gets $table
-    while {[gets $table line] >= 0} {
-        set row [split $line \t]
-        dict set power [lindex $row 0] [lindex $row 5]
-    }
-    close $table
-    return $power
-}
-
-set row_density_mw_per_um2 2.5e-3
-set slice_macros_mw 26.0
-set slice_plan_cells 19000
-set power [instance_power $design]
-set origin "the signoff power report"
-if {![dict size $power]} {
-    set origin "the plan's figures"
-}
-
-# A slice draws its own report's power where there is one. Otherwise it draws the plan's
-# 2.5 W/mm2 over its outline, and at the top over its share of the slice row, channels included.
-if {$design eq "xtp_top"} {
-    set slices [lmap inst $macros_placed {expr {[[$inst getMaster] getName] eq "xtp_slice" ? $inst : [continue]}}]
-    set slice_power [instance_power xtp_slice]
-    if {[dict size $slice_power]} {
-        set slice_mw [expr {1e3 * [tcl::mathop::+ {*}[dict values $slice_power]] + $slice_macros_mw}]
-    } else {
-        set row_x1 [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
-        set row_x2 [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]]
-        set row_height [um [[[lindex $slices 0] getBBox] getDY]]
-        set slice_mw [expr {$row_density_mw_per_um2 * [um [expr {$row_x2 - $row_x1}]] * $row_height / [llength $slices]}]
-    }
-} else {
-    set slice_mw [expr {$row_density_mw_per_um2 * $width * $height}]
-}
-
-# the report names instances without the escapes that the database keeps
-proc plain {inst} {
-    return [string map {\\ {}} [$inst getName]]
-}
-
-# Without a report, the slice's logic takes what its area leaves beside the macros, and the
-# top's cells each draw what a slice cell draws, cell for cell as in the floorplan estimate.
-if {![dict size $power]} {
-    if {$design eq "xtp_slice"} {
-        set logic_mw [expr {$slice_mw - $slice_macros_mw}]
-    } else {
-        set logic_mw [expr {[llength $cells] * ($slice_mw - $slice_macros_mw) / $slice_plan_cells}]
-    }
-    foreach inst $cells {
-        dict set power [plain $inst] [expr {1e-3 * $logic_mw / [llength $cells]}]
-    }
-}
-foreach inst $macros_placed {
-    set master [[$inst getMaster] getName]
-    set watts [expr {[dict exists $power [plain $inst]] ? [dict get $power [plain $inst]] : 0.0}]
-    if {$master eq "xtp_slice"} {
-        set watts [expr {$watts + 1e-3 * $slice_mw}]
-    } elseif {[dict exists $sram_mw $master]} {
-        set watts [expr {$watts + 1e-3 * [dict get $sram_mw $master]}]
-    }
-    dict set power [plain $inst] $watts
-}
-set total 0.0
-foreach inst [$block getInsts] {
-    if {![dict exists $power [plain $inst]]} continue
-    set watts [dict get $power [plain $inst]]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$ir_scale * $watts}]
-    set total [expr {$total + $watts}]
-    dict unset power [plain $inst]
-}
-if {[dict size $power]} {
-    cannot_run "[dict size $power] instances of the power report are not in the layout, among them [lrange [dict keys $power] 0 2]"
-}
-puts [format "%s power: %.1f mW from %s, taken %.2f times" $design [expr {1e3 * $total}] $origin $ir_scale]
-
-# The slice's settings name no supply, and both levels run at the kit's 0.7 V.
-if {![info exists supply_v]} {
-    set supply_v 0.7
-}
-
-# feed points
-# The top is fed at its bumps. The slice is fed along its own supply pins on its top layer,
-# every micron of each strap, as the top's grid reaches it there.
-set feed_step_um 1.0
-foreach net $nets {
-    if {$design eq "xtp_top"} {
-        set sources($net) $build/bumps_$net.vsrc
-        if {![file exists $sources($net)]} {
-            cannot_run "$sources($net) is missing"
-        }
-        continue
-    }
-    set sources($net) $out/${design}_$net.vsrc
-    set vsrc [open $sources($net) w]
-    set volts [expr {$net eq "VDD" ? $supply_v : 0.0}]
-    foreach pin [[$block findBTerm $net] getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getName] ne $top_layer} continue
-            set along_x [expr {[$box getDX] >= [$box getDY]}]
-            set length [um [expr {$along_x ? [$box getDX] : [$box getDY]}]]
-            set size [expr {$along_x ? [$box getDY] : [$box getDX]}]
-            set middle_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set middle_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            for {set step [expr {$feed_step_um / 2}]} {$step < $length} {set step [expr {$step + $feed_step_um}]} {
-                set x [expr {$along_x ? [um [$box xMin]] + $step : $middle_x}]
-                set y [expr {$along_x ? $middle_y : [um [$box yMin]] + $step}]
-                puts $vsrc [format "%.3f,%.3f,%d,%.3f" $x $y $size $volts]
-            }
-        }
-    }
-    close $vsrc
-}
-
-# static drop of each rail
-# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021). They take
-# 0.4 ohm a square, which is what set_layer_rc -resistance 0.01 gives their 40 nm width and
-# what the signoff run takes.
-foreach layer {M8 M9} {
-    [[ord::get_db_tech] findLayer $layer] setResistance 0.4
-}
-set_pdnsim_net_voltage -net VDD -voltage $supply_v
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net $nets {
-    analyze_power_grid -net $net -vsrc $sources($net) -voltage_file $out/${design}_ir_$net.csv
-    set worst 0.0
-    set place ""
-    set file [open $out/${design}_ir_$net.csv]
-    gets $file
-    while {[gets $file line] >= 0} {
-        lassign [split $line ,] instance terminal layer x y volts
-        set here [expr {$net eq "VDD" ? $supply_v - $volts : $volts}]
-        if {$here > $worst} {
-            set worst $here
-            set place [format "%s (%.1f, %.1f)" [string map {\\ {}} $instance] $x $y]
-        }
-    }
-    close $file
-    set drop [expr {100.0 * $worst / $supply_v}]
-    set result [open $out/${design}_$net.drop w]
-    puts $result $drop
-    close $result
-    target "IR drop $net" [format "%.2f%% (%.2f mV of %.2f V) at %.2f times virus power, worst at %s" $drop \
-        [expr {1e3 * $worst}] $supply_v $ir_scale $place] "[dict get $ir_share_pct $design]% of the [format %.0f $ir_limit_pct]%" \
-        [expr {$drop <= [dict get $ir_share_pct $design]}]
-
-    # The levels' drops add, so the top also holds their sum to the limit.
-    if {$design ne "xtp_top"} continue
-    if {![file exists $out/xtp_slice_$net.drop]} {
-        cannot_run "$out/xtp_slice_$net.drop is missing: the slice's drop is measured first"
-    }
-    set file [open $out/xtp_slice_$net.drop]
-    set slice_drop [string trim [read $file]]
-    close $file
-    target "IR drop $net of both levels" [format "%.2f%% + %.2f%% = %.2f%%" $slice_drop $drop \
-        [expr {$slice_drop + $drop}]] "$ir_limit_pct%" [expr {$slice_drop + $drop <= $ir_limit_pct}]
 }
 
 stage_time targets $start
