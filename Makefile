@@ -127,6 +127,7 @@ slice-early: $(SLICE_PLACE)
 	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/5_place.odb
 
 -include flow/top.mk
+-include flow/handoff.mk
 
 # constraints that match nothing, unconstrained endpoints, macros and supplies of the placed
 # slice in both modes, and once on a damaged copy
