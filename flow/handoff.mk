@@ -73,3 +73,14 @@ handoff-top: handoff-slice $(TOP_FINAL) $(TOP_GDS) $(TOP_BUMPS)
 	done
 	$(call handoff_checks,$(TOP))
 	ls -l $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
+
+# drop maps of the sign-off ir runs, committed with the runs that they show
+SIGNOFF_OUT ?= build/signoff
+.PHONY: ir-maps
+ir-maps:
+	for level in $(SLICE) $(TOP); do \
+	    for net in VDD VSS; do \
+	        $${PYTHON_EXE:-python3} tests/signoff/ir_map.py $(SIGNOFF_OUT)/$$level/ir/$$net.voltage.csv $$net \
+	            doc/ir_$${level}_$$net.png --level $$level || exit 1; \
+	    done; \
+	done
