@@ -73,7 +73,7 @@ fixed power to each macro instance.
 A slice is fed at its M6 supply pins, which is where the top's grid joins it.
 The top is fed at the feed points of its bumps, which are listed in
 signoff/xtp_top.bumps.toml and written by flow/bumps_xtp_top.tcl from the built
-grid: five points on each M9 strap under each 16 um pad. At the top, each slice
+grid, with five points on each M9 strap under each 16 um pad. At the top, each slice
 draws the power of its own sign-off run. The ir check writes the voltage of
 every node of each net to ir/NET.voltage.csv in its run's folder
 (build/signoff/LEVEL/).
