@@ -52,7 +52,9 @@ written again with its pin table, and ``make handoff`` fails unless it equals
 the LEF that the top was built with.
 
 Each view is read back as part of ``make handoff``, in a fresh session of the
-tool that consumes it. OpenROAD reads the LEF and the three Liberty views,
+tool that consumes it. KLayout reads the GDS, whose one top cell must be the
+level and lie within the LEF's outline, with the slices' layout in the top's.
+OpenROAD reads the LEF and the three Liberty views,
 places the level as a macro in an empty die and joins its VDD and VSS pins to
 the die's supply nets. The LEF and Liberty pins must match at every corner.
 sta reads the kit's Liberty, the slice's views, the netlist, the SPEF and the

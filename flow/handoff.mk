@@ -8,10 +8,11 @@ supply_layer = $(shell sed -n 's/^top_supply_layer = "\(.*\)"/\1/p' signoff/$(1)
 # as a warning only, so the logs of the read-back sessions are searched for it
 NOT_FOUND := (port|pin|cell|net|clock|instance|module)s? '?[^ ]+'? not found
 
-# Every view of a level is read back in a fresh session of the tool that consumes it: the LEF
-# and Liberty in OpenROAD with the level placed as a macro in an empty die, and the Liberty,
-# netlist, SPEF and SDC in sta, once for each mode.
+# Every view of a level is read back in a fresh session of the tool that consumes it: the GDS in
+# KLayout against the LEF's outline, the LEF and Liberty in OpenROAD with the level placed as a
+# macro in an empty die, and the Liberty, netlist, SPEF and SDC in sta, once for each mode.
 define handoff_checks
+	$${PYTHON_EXE:-python3} flow/handoff_check_gds.py $(1) $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef "$(2)"
 	$(call handoff_run,$(1)_check_lef,LEVEL=$(1) HANDOFF=$(HANDOFF)/$(1) WORK=$(HANDOFF_LOGS)/$(1) \
 	    SUPPLY_LAYER=$(call supply_layer,$(1)) openroad -exit flow/handoff_check_lef.tcl)
 	grep "^error\|: PASS\|shapes on\|placed as" $(HANDOFF_LOGS)/$(1)_check_lef.log
@@ -54,6 +55,9 @@ DAMAGED := $(HANDOFF_LOGS)/damaged
 .PHONY: handoff-damaged
 handoff-damaged:
 	tclsh tests/cases/handoff_damaged_views.tcl $(HANDOFF)/$(SLICE) $(DAMAGED)/$(SLICE)
+	! $${PYTHON_EXE:-python3} flow/handoff_check_gds.py $(SLICE) $(DAMAGED)/$(SLICE)/$(SLICE).gds \
+	    $(DAMAGED)/$(SLICE)/$(SLICE).lef > $(DAMAGED)/check_gds.log 2>&1
+	grep -q "^error: layout .* reaches outside the die" $(DAMAGED)/check_gds.log
 	! LEVEL=$(SLICE) HANDOFF=$(DAMAGED)/$(SLICE) WORK=$(DAMAGED)/work SUPPLY_LAYER=$(call supply_layer,$(SLICE)) \
 	    openroad -exit flow/handoff_check_lef.tcl > $(DAMAGED)/check_lef.log 2>&1
 	grep -q "^error: ss: .* Liberty pins not in the LEF" $(DAMAGED)/check_lef.log
@@ -71,7 +75,7 @@ handoff-top: handoff-slice $(TOP_FINAL) $(TOP_GDS) $(TOP_BUMPS)
 	    $(call handoff_run,$(TOP)_liberty_$$corner,$(TOP_RUN) HANDOFF=$(HANDOFF)/$(TOP) CORNER=$$corner \
 	        openroad -exit flow/handoff_liberty.tcl); \
 	done
-	$(call handoff_checks,$(TOP))
+	$(call handoff_checks,$(TOP),$(SLICE))
 	ls -l $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
 
 # drop maps of the sign-off ir runs, committed with the runs that they show

@@ -1,5 +1,6 @@
 # A copy of a level's hand-off views with its first signal pin and its VDD pin taken out of the
-# LEF, and a functional SDC that names a port the netlist does not have.
+# LEF, the LEF's height cut to 10 um, and a functional SDC that names a port the netlist does not
+# have.
 lassign $argv source target
 file delete -force $target
 file mkdir [file dirname $target]
@@ -20,6 +21,9 @@ foreach pin [list $signal VDD] {
     }
     set lef [string replace $lef $start [expr {$end + [string length "\n  END $pin"] - 1}]]
 }
+if {![regsub {SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef "SIZE \\1 BY 10 ;" lef]} {
+    error "no SIZE in $source/$design.lef"
+}
 set file [open $target/$design.lef w]
 puts -nonewline $file $lef
 close $file
@@ -27,4 +31,4 @@ close $file
 set file [open $target/${design}_func.sdc a]
 puts $file "set_input_delay 100 -clock clk \[get_ports no_such_port\]"
 close $file
-puts "$design: pins $signal and VDD removed from the LEF, no_such_port added to the func SDC"
+puts "$design: pins $signal and VDD removed from the LEF, its height cut to 10 um, no_such_port added to the func SDC"
