@@ -9,9 +9,9 @@ set slvt_max_pct 25.0
 set ir_scale 1.25
 set ir_limit_pct 3.0
 
-# The slice's utilization passes from one point under its 53% to eight over, the band that the
-# floorplan check allows the placed slice, and its aspect within 1%.
-set slice_utilization_band {52.0 61.0}
+# The slice's utilization passes within two points of its 53%, the band that the floorplan check
+# allows the placed slice, and its aspect within 1%.
+set slice_utilization_band {51.0 55.0}
 set slice_aspect_tolerance 0.02
 
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/measure/targets"}]
@@ -153,11 +153,18 @@ foreach inst [$block getInsts] {
 }
 
 if {"floorplan" in $checks && $design eq "xtp_slice"} {
+    # utilization as the flow counts it: cells, taps and macros over the core, fill and decap aside
     set core [$block getCoreArea]
-    set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-    set used [expr {100.0 * $cell_area / $free}]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set instance_area $macro_area
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set used [expr {100.0 * $instance_area / $core_area}]
     lassign $slice_utilization_band low high
-    target utilization [format "%.1f%% of %.0f um2 free" $used $free] \
+    target utilization [format "%.1f%% (%.0f of %.0f um2, macros included)" $used $instance_area $core_area] \
         [format "%.0f%% (%.0f to %.0f)" $slice_utilization_pct $low $high] [expr {$used >= $low && $used <= $high}]
 
     set ratio [expr {$height / $width}]
