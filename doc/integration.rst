@@ -47,16 +47,15 @@ is committed.
        included.
 
 The xtp_slice views are needed with the top's netlist, SPEF and GDS, and they
-are the views that the top was built and signed off on. The slice's LEF is
+are the views that the top was built and timed on. The slice's LEF is
 written again with its pin table, and ``make handoff`` fails unless it equals
 the LEF that the top was built with.
 
 Each view is read back as part of ``make handoff``, in a fresh session of the
 tool that consumes it. KLayout reads the GDS, whose one top cell must be the
 level and lie within the LEF's outline, with the slices' layout in the top's.
-OpenROAD reads the LEF and the three Liberty views,
-places the level as a macro in an empty die and joins its VDD and VSS pins to
-the die's supply nets. The LEF and Liberty pins must match at every corner.
+OpenROAD reads the LEF and the three Liberty views, places the level as a
+macro in an empty die and joins its VDD and VSS pins to the die's supply nets. The LEF and Liberty pins must match at every corner.
 sta reads the kit's Liberty, the slice's views, the netlist, the SPEF and the
 SDC of each mode, and a pin, port or module that matches nothing fails the
 target. A view that does not load therefore stops ``make handoff``.
@@ -130,8 +129,9 @@ Power
 =====
 
 The block has VDD and VSS only, on one supply of 0.7 V nominal (0.63 V at SS
-and 0.77 V at FF). Its supply pins are on M9. Each is a piece of an M9 strap under a bump pad, 1.6 um
-wide and as tall as the pad, and the LEF lists them as pins VDD and VSS.
+and 0.77 V at FF). Its supply pins are on M9. Each is a piece of an M9 strap
+under a bump pad, 1.6 um wide and as tall as the pad, and the LEF lists them
+as pins VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +196,10 @@ of pclk the register port's front end. The insertion delay from each clock
 pin to the block's registers is given by the Liberty views. The budgets of
 the interfaces count from the mean clock arrival at the block's port
 registers, and sign-off requires every port register to lie within 50 ps (5%
-of the period) of that mean at every corner. An SoC register that sends to or takes from the block must be
-clocked at that mean arrival, so the SoC's tree must reach clk's pin earlier
-than those registers by the block's insertion delay.
+of the period) of that mean at every corner. An SoC register that sends to or
+takes from the block must be clocked at that mean arrival, so the SoC's tree
+must reach clk's pin earlier than those registers by the block's insertion
+delay.
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
 both clocks. Every input, clocks included, is timed as driven by
@@ -241,8 +242,7 @@ The last scan pair, scan_in[59] and scan_out[59], is timed on pclk, and every
 other scan pair and scan_en on clk. In func mode scan_en must be held low,
 and in shift mode high. rst_n and prst_n have no timing relation to either
 clock, and the block bounds the path from each to its synchronizer to 1.0 ns.
-The SDC of each mode in the views states
-all of this exactly.
+The SDC of each mode in the views states all of this exactly.
 
 The Liberty views of the top are written in func mode, so the SoC's timing of
 the block in shift mode needs the netlist, SPEF and LEVEL_shift.sdc.
@@ -287,8 +287,8 @@ runs in shift.
      - the register port's front end
 
 A chain holds at most 400 flops. In the first pass through layout (runs
-slice-route and top-route) the slices' chains held 173 or 174 flops, the top's clk chains 338
-or 339 and the pclk chain 55, 13,412 flops in all. The chains are stitched
+slice-route and top-route) the slices' chains held 173 or 174 flops, the
+top's clk chains 338 or 339 and the pclk chain 55, 13,412 flops in all. The chains are stitched
 by placement, so their order and length follow the final layout and are
 given by the netlist.
 
