@@ -54,13 +54,13 @@ the LEF that the top was built with.
 Each view is read back as part of ``make handoff``, in a fresh session of the
 tool that consumes it. KLayout reads the GDS, whose one top cell must be the
 level and lie within the LEF's outline, with the slices' layout in the top's.
-OpenROAD reads the LEF and the three Liberty views, places the level as a
-macro in an empty die and joins its VDD and VSS pins to the die's supply nets. The LEF and Liberty pins must match at every corner.
-sta reads the kit's Liberty, the slice's views, the netlist, the SPEF and the
-SDC of each mode, and a pin, port or module that matches nothing fails the
-target. A view that does not load therefore stops ``make handoff``.
-The read-back is seen to fail once on a damaged copy of the slice's views
-(tests/cases/handoff_damaged_views.tcl).
+OpenROAD reads the LEF and the three Liberty views, places the level as a macro
+in an empty die and joins its VDD and VSS pins to the die's supply nets. The
+LEF and Liberty pins must match at every corner. sta reads the kit's Liberty,
+the slice's views, the netlist, the SPEF and the SDC of each mode, and a pin,
+port or module that matches nothing fails the target. A view that does not load
+therefore stops ``make handoff``. The read-back is seen to fail once on a
+damaged copy of the slice's views (tests/cases/handoff_damaged_views.tcl).
 
 
 Outline and origin
@@ -287,10 +287,10 @@ runs in shift.
      - the register port's front end
 
 A chain holds at most 400 flops. In the first pass through layout (runs
-slice-route and top-route) the slices' chains held 173 or 174 flops, the
-top's clk chains 338 or 339 and the pclk chain 55, 13,412 flops in all. The chains are stitched
-by placement, so their order and length follow the final layout and are
-given by the netlist.
+slice-route and top-route) the slices' chains held 173 or 174 flops, the top's
+clk chains 338 or 339 and the pclk chain 55, 13,412 flops in all. The chains
+are stitched by placement, so their order and length follow the final layout
+and are given by the netlist.
 
 
 Memories

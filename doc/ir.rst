@@ -73,9 +73,9 @@ fixed power to each macro instance.
 A slice is fed at its M6 supply pins, which is where the top's grid joins it.
 The top is fed at the feed points of its bumps, which are listed in
 signoff/xtp_top.bumps.toml and written by flow/bumps_xtp_top.tcl from the built
-grid, with five points on each M9 strap under each 16 um pad. At the top, each slice
-draws the power of its own sign-off run. The ir check writes the voltage of
-every node of each net to ir/NET.voltage.csv in its run's folder
+grid, with five points on each M9 strap under each 16 um pad. At the top, each
+slice draws the power of its own sign-off run. The ir check writes the voltage
+of every node of each net to ir/NET.voltage.csv in its run's folder
 (build/signoff/LEVEL/).
 
 ``make targets`` reads the worst drop of each net from the ir check of both
@@ -91,11 +91,11 @@ nodes in it, and a cross marks the worst node.
 Results
 =======
 
-The final layouts of this release have not yet been through a sign-off run,
-so no figure or drop map of them is given here, and the static drop is not
-signed off at either level. The latest ir results on record are those of the first pass
-through layout (runs slice-route and top-route, recorded under runs/). Both
-levels' grids have changed since.
+The final layouts of this release have not yet been through a sign-off run, so
+no figure or drop map of them is given here, and the static drop is not signed
+off at either level. The latest ir results on record are those of the first
+pass through layout (runs slice-route and top-route, recorded under runs/).
+Both levels' grids have changed since.
 
 .. list-table::
    :header-rows: 1
