@@ -81,11 +81,11 @@ of every node of each net to ir/NET.voltage.csv in its run's folder
 ``make targets`` reads the worst drop of each net from the ir check of both
 levels' sign-off reports, takes it 1.25 times and adds the two levels against
 3% per rail (tests/signoff/targets.sh). A report that is missing, cannot be
-read or has no ir result fails the target. ``make ir-maps`` draws a drop map of
-each level and rail from the voltage files with tests/signoff/ir_map.py and
-writes it to doc/ir_LEVEL_NET.png. The maps are generated files, committed
-with the run that they show. Each bin of a map shows the worst drop of the
-nodes in it, and a cross marks the worst node.
+read, has no ir result or was made on an earlier database fails the target.
+``make ir-maps`` draws a drop map of each level and rail from the voltage files
+with tests/signoff/ir_map.py and writes it to doc/ir_LEVEL_NET.png. The maps
+are generated files, committed with the run that they show. Each bin of a map
+shows the worst drop of the nodes in it, and a cross marks the worst node.
 
 
 Results

@@ -42,7 +42,7 @@ set lef_pins [lsort $lef_pins]
 foreach corner $corners {
     set liberty_pins {}
     foreach pin [get_lib_pins -quiet ${design}_$corner/$design/*] {
-        if {[$pin is_bus]} continue
+        if {[$pin is_bus] || [dict exists $supplies [get_property $pin name]]} continue
         lappend liberty_pins [get_property $pin name]
     }
     set liberty_pins [lsort $liberty_pins]

@@ -112,6 +112,8 @@ for step in range(steps):
     low = top_drop * step / steps
     text = f"{low:.2f} mV, {100 * low / 1e3 / arguments.supply:.2f}% ({arguments.scale:g}x {arguments.scale * 100 * low / 1e3 / arguments.supply:.2f}%)"
     cell.shapes(labels).insert(db.DText(text, db.DTrans(db.DVector(legend_x + 1.3 * step_height, y + 0.2 * step_height)), text_size, -1))
+heading = f"worst drop of each bin, at virus power ({arguments.scale:g} times)"
+cell.shapes(labels).insert(db.DText(heading, db.DTrans(db.DVector(legend_x, y_low + steps * step_height + 0.3 * step_height)), text_size, -1))
 title = (f"{arguments.level} {arguments.net}: worst {worst[2]:.2f} mV ({100 * worst[2] / 1e3 / arguments.supply:.2f}%) "
          f"at ({worst[0]:.1f}, {worst[1]:.1f}) um, least {best:.2f} mV")
 cell.shapes(labels).insert(db.DText(title, db.DTrans(db.DVector(x_low, y_high + height * 0.03)), text_size, -1))

@@ -73,8 +73,20 @@ if {"ir" in $checks} {
             cannot_run "$path holds no ir check: its run left it out"
         }
         set status [dict get $report checks ir status]
-        if {$status ni {pass fail}} {
+        if {$status ni {pass fail open}} {
             cannot_run "the ir check in $path did not run to a result ($status)"
+        }
+
+        # the report must be of the level's database as it stands
+        set database build/$level/9_final.odb
+        if {![dict exists $report inputs $database]} {
+            cannot_run "$path names no $database among its inputs"
+        }
+        if {![file exists $database]} {
+            cannot_run "$database is missing"
+        }
+        if {[lindex [exec sha256sum $database] 0] ne [dict get $report inputs $database]} {
+            cannot_run "$path is of an earlier $database: run signoff on $level again"
         }
 
         # items drop/NET, whose text begins with the percentage and names the worst place
@@ -82,7 +94,7 @@ if {"ir" in $checks} {
             if {![regexp {^drop/(\S+)$} [dict get $item name] -> net]} continue
             set text [dict get $item text]
             if {![regexp {^([0-9.eE+-]+) %} $text -> percent] || ![string is double -strict $percent]
-                || ![regexp {([0-9.eE+-]+) mV at (\S+)} $text -> millivolts place]} {
+                || ![regexp {([0-9.eE+-]+) mV at (\S+( \([-0-9., ]+\))?)} $text -> millivolts place]} {
                 cannot_run "$path: drop/$net reads \"$text\", which gives no drop"
             }
             dict set drops $level $net [list $percent $millivolts $place]
