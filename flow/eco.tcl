@@ -136,34 +136,35 @@ if {[info exists eco_routed_repair] && $eco_routed_repair} {
     filler_placement $fill
     global_connect
 
-    # The router can stop on a pin without an access point (DRT-1231) on a net beside the
-    # changes. The nets of cells next to the changed ones then lose their wires too and the
-    # route runs again.
-    if {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
-        puts "eco: detailed route stopped: $message"
-        set near [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-        set again {}
-        foreach inst $changed {
-            set box [$inst getBBox]
-            foreach other [$block getInsts] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near ||
-                    [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                        dict set again [$net getName] $net
-                    }
-                }
+    # The router can stop on a pin without an access point (DRT-1231) on a net that the repairs
+    # did not touch. The nets of that pin's cell then lose their wires and the route runs again.
+    for {set attempt 0} {1} {incr attempt} {
+        with_output_to_variable route_log {
+            detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1
+        }
+        puts $route_log
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+            if {[regexp {\[ERROR ([A-Z]+-\d+)\]} $route_log -> code]} {
+                error "eco: detailed route stopped with $code"
             }
+            break
+        }
+        if {$attempt == 3} {
+            error "eco: detailed route stops on DRT-1231 at $pin after three retries"
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin, which is not in the database"
         }
         global_route -start_incremental
-        dict for {name net} $again {
-            odb::dbWire_destroy [$net getWire]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
         global_route -end_incremental
-        puts "eco: [dict size $again] nets beside the changes routed again"
-        detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1
+        puts "eco: no access point at $pin, its cell's nets routed again"
     }
     stage_time eco_route $start
 }
