@@ -254,6 +254,27 @@ proc balance {label branch pins target} {
 lassign [::clock_arrival::measure clk] name pins means
 set top_latency [expr {1e12 * [dict get $means ss]}]
 puts [format "clock: top registers at %.1f ps mean, slices %.1f ps inside" $top_latency $slice_latency]
+
+# On a small die the register tree can be shorter than the slices' branch from the port, which
+# has no buffer to take out. The register tree is then delayed behind its root instead.
+set slice_now [mean_latency $slice_names]
+if {$slice_now > $top_latency - $slice_latency + $clock_balance_ps} {
+    set tree_roots {}
+    foreach term [$clk getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[$inst getName] in {clkbuf_slices_root clkbuf_north_root}} continue
+        lappend tree_roots $inst
+    }
+    if {[llength $tree_roots] != 1} {
+        error "register tree has [llength $tree_roots] roots on the clock port's net"
+    }
+    set register_pins [lmap pin $pins {get_full_name $pin}]
+    balance registers [lindex $tree_roots 0] $register_pins [expr {$slice_now + $slice_latency}]
+    lassign [::clock_arrival::measure clk] name pins means
+    set top_latency [expr {1e12 * [dict get $means ss]}]
+    puts [format "clock: top registers at %.1f ps mean after the delay" $top_latency]
+}
 balance north $north_root $north_names $top_latency
 balance slices $slice_root $slice_names [expr {$top_latency - $slice_latency}]
 stage_time balance $start

@@ -143,6 +143,8 @@ top-check: $(TOP_PLACE)
 	grep -q "channel of" $(TOP_BUILD)/check_bad_case.log
 	grep -q "pins face east" $(TOP_BUILD)/check_bad_case.log
 	grep -q "hs0_data\[0\] is on the north side" $(TOP_BUILD)/check_bad_case.log
+	grep -q "is not beside the other buffer" $(TOP_BUILD)/check_bad_case.log
+	grep -q "u_soft_launch1.valid_q.* lie .* um apart" $(TOP_BUILD)/check_bad_case.log
 
 top-early: $(TOP_PLACE)
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/5_place.odb

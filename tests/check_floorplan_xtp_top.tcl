@@ -156,6 +156,23 @@ proc port_register {net input depth} {
     return ""
 }
 
+# pins on a net and, through up to depth buffers or inverters, on the nets that they drive
+proc port_loads {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$depth > 0 && [is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[[$output getNet] getITerms] {*}[port_loads [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set registers 0
 set farthest 0.0
 foreach bterm [$block getBTerms] {
@@ -174,6 +191,35 @@ foreach bterm [$block getBTerms] {
 expect {$registers >= 2048} {$registers soft exchange port registers found}
 expect {$farthest <= $north_strip_max_um} {$farthest_pair lie $farthest um apart}
 puts [format "soft exchange port registers: %d, farthest %.1f um from its pin" $registers $farthest]
+
+# each slice's soft launch registers of the controls, driving the slice's pins from just above it
+set launch_reach_um 10.0
+set launched 0
+set launch_farthest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_soft_launch(\d)\.(valid|extrinsic|slot|refuse|syn_zero|group|beat)_q} [$inst getName] -> index]} continue
+    if {![is_register $inst]} continue
+    incr launched
+    set slice [$block findInst u_slice$index]
+    set q [$inst findITerm QN]
+    set far 0.0
+    set driven 0
+    foreach load [concat [[$q getNet] getITerms] [port_loads [$q getNet] 2]] {
+        if {[$load getInst] ne $slice} continue
+        incr driven
+        lassign [$load getAvgXY] found x y
+        set box [$inst getBBox]
+        set far [um [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+    }
+    expect {$driven == 1} {[$inst getName] drives $driven pins of u_slice$index}
+    if {$far > $launch_farthest} {
+        set launch_farthest $far
+        set launch_pair "[$inst getName] and its pin of u_slice$index"
+    }
+}
+expect {$launched == 14 * $block_count} {$launched soft launch registers of the controls found}
+expect {$launch_farthest <= $launch_reach_um} {$launch_pair lie $launch_farthest um apart}
+puts [format "soft launch registers: %d, farthest %.1f um from its slice pin" $launched $launch_farthest]
 
 if {$misses > 0} {
     puts "floorplan check: $misses misses"
