@@ -769,8 +769,9 @@ Floorplan
 =========
 
 The top is a rectangle of about 1.3:1. The four slices are 1:2 rectangles
-(width to height) at 53% utilization, which is the standard-cell area, fill and
-decap aside, over the core area that the macros leave free.
+(width to height) at 53% utilization. Utilization is the figure that
+initialize_floorplan -utilization and report_design_area give: the area of
+every instance, macros included, over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -801,16 +802,21 @@ from the north pins above it, so the soft bus crosses no other slice. The north
 strip holds the soft exchange registers within about 40 um of their pins, and
 each slice's launch registers above that slice's soft pins.
 Below the row, the hard stream pipeline lies west, the rebuild unit east with
-both 256x128 macros on the east edge and their pins facing west, and the
-tracker and register port south. The top's cells spread over the area that the
+both 256x128 macros side by side at the south-east corner and their pins facing
+west, and the tracker and register port south. The macros' obstructions end at
+M4, so the eastern macro's nets rise to M5 in the 8 um gap between the two and
+cross the western macro on M6. The top's cells spread over the area that the
 outline leaves, which lowers its power density.
 
 In a slice, the soft input and output registers lie in a band about 10 um deep
 along the north edge. Below the band, the 64x256 macros stand in two columns
 of two, flush with the west and east edges, with their pins facing the central
 channel, which holds their hold buffers, the soft lanes and the extrinsic
-generator under a placement density limit. The 128x64 macros lie in the south
-part next to the syndrome logic. Macros are placed R0 or MY only. The kit
+generator under a placement density limit. The two macros of a column are
+stacked with a gap of 0.288 um (six M4 tracks), because the read data pin at
+the top end of the lower macro would otherwise lie within the spacing of the
+upper one's obstruction. The 128x64 macros lie in the south part next to the
+syndrome logic. Macros are placed R0 or MY only. The kit
 macros have their pins on their own west edge, so the west column of a slice is
 placed MY, and the east column and the two buffers at the top are placed R0.
 
@@ -820,8 +826,12 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 Power grid and clock tree
 =========================
 
-A slice has M1 and M2 rails along the cell rows and M5 and M6 straps, and its
-supply pins are on M6. The top adds M7 straps across the die, joined to the
+A slice has M1 and M2 rails along the cell rows, M5 straps on a 5.4 um pitch
+and M6 straps, and its supply pins are on M6. A macro takes its current
+through its M4 supply bars, so each macro has M5 straps of its own that meet
+every bar: 0.72 um apart over the 128x64 macros and 2.7 um apart over the
+64x256 macros. The central channel keeps the core pitch, which leaves its M5
+tracks to the soft signals. The top adds M7 straps across the die, joined to the
 slices' M6 pins by a macro grid, and an M8 and M9 mesh. VDD and VSS bumps each
 lie on a 50 um pitch, with the VSS array offset by 25 um in x and in y. A bump
 is a 16 um square pad, and its feed points are the M9 straps under it. Over the
@@ -841,28 +851,33 @@ Sizes and margins
 
    * - Item
      - Derivation
+   * - slice outline
+     - The slice's eight macros take 4 x 1,556.1 + 4 x 280.9 = 7,348.0 um2,
+       and its synthesized cells, each flop counted as its scan twin,
+       1,414.1 um2. At 53% the core is (7,348.0 + 1,414.1) / 0.53 =
+       16,532 um2, so a 1:2 core is 90.92 um wide. On the placement grid
+       (0.054 um sites, 0.27 um rows) the core is 90.936 x 181.98 um, and
+       with one row above and below it for the outer rails the die is
+       90.936 x 182.52 um, or 16,598 um2 against the goal of 17,500 um2.
+       The placed slice is at 54.0% by the same figure.
    * - slice width
      - Two columns of 64x256 macros, each 33.25 um wide, leave a central
-       channel of 22 um in a slice 88.5 um wide. The 12 um limit applies to
-       the channels between slices, and this channel holds logic. A channel
-       of 13.5 um overflowed in global routing at its mouth under the north
-       band, where the 512 soft data bits enter it.
+       channel of 24.44 um. The flow keeps the channel at 22 um at least,
+       since a channel of 13.5 um overflowed in global routing at its mouth
+       under the north band, where the 512 soft data bits enter it. The
+       12 um limit applies to the channels between slices, and this channel
+       holds logic.
    * - slice height
-     - 1:2 gives 177.66 um with the two edge rows. The macro columns take
-       2 x 46.8 = 93.6 um under the north band of 10 um, which leaves about
-       73 um in the south for the 128x64 macros (8.36 x 33.6 um) and the
-       syndrome logic.
-   * - slice cell area
-     - The macros take 4 x 1,556.1 + 4 x 280.9 = 7,348 um2 of the
-       15,676 um2 core, which leaves 8,328 um2. At 53% this would hold
-       4,414 um2 of cells, against the 1,872 um2 of the routed slice, so the
-       utilization target is not met while the macros set the outline.
+     - The north band of 10 um and the two stacked 64x256 macros with their
+       gap take 10 + 2 x 46.8 + 0.288 = 103.9 um of the 182.52 um. The
+       south part of 78.6 um holds the 128x64 macros (8.36 x 33.6 um),
+       centred in its height, and the syndrome logic.
    * - central channel
-     - 22 x 93.6 um = 2,059 um2. It holds the hold buffers of the
-       1,056 inputs of the four 64x256 macros (264 each) and the lanes, while
-       the soft port registers go to the north band.
+     - 24.44 x 93.9 um = 2,295 um2. It holds the hold buffers of the
+       1,056 inputs of the four 64x256 macros (264 each) and the lanes,
+       while the soft port registers go to the north band.
    * - slice north pins
-     - 528 soft pins on 88.5 um, one per 0.17 um, which is more than three
+     - 528 soft pins on 90.94 um, one per 0.17 um, which is more than three
        M5 tracks of 0.048 um a pin.
    * - top width and height
      - Four slices and three channels of 10 um take 4 x 88.5 + 3 x 10 =
