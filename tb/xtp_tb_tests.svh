@@ -221,6 +221,21 @@
 
     // soft exchange
 
+    // every extrinsic pass sent without pauses is taken in 128 cycles
+    task check_extrinsic_passes(longint since, int passes, string what);
+      int found;
+      found = 0;
+      foreach (span_log[i]) begin
+        if (span_log[i].kind != 2 || span_log[i].first_edge < since)
+          continue;
+        found++;
+        if (span_log[i].span != WORDS)
+          fail($sformatf("%s: extrinsic pass of slot %0d took %0d cycles", what, span_log[i].stream, span_log[i].span));
+      end
+      if (found != passes)
+        fail($sformatf("%s: %0d extrinsic passes measured, expected %0d", what, found, passes));
+    endtask
+
     task test_soft();
       group_data ga;
       group_data gb;
@@ -255,6 +270,24 @@
       queue_ext_pass(0, 0);
       wait_soft_idle();
       check_pass_flow(since, 8, "passes back to back");
+      settle();
+      check_registers();
+
+      // extrinsic pass at once after an update pass with a pause or a request
+      p0 = llr_of(ga.member[0], 10);
+      p1 = llr_of(ga.member[1], 10);
+      since = edge_count;
+      queue_update_pass(0, 0, p0);
+      queue_update_pass(0, 1, p1, 0, 0);
+      queue_update_pass(0, 1, p1, 1, WORDS - 1, 1);
+      queue_ext_pass(0, 0);
+      queue_update_pass(0, 0, p0);
+      queue_update_pass(0, 1, p1, 0, 62);
+      queue_soft(0, 0, 1, 62, sent_llr[0][0][62]);
+      queue_update_pass(0, 1, p1, 63, WORDS - 1);
+      queue_ext_pass(0, 1);
+      wait_soft_idle();
+      check_extrinsic_passes(since, 2, "extrinsic pass after an uneven update pass");
       settle();
       check_registers();
 
