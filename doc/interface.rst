@@ -402,8 +402,10 @@ ends the exchange, or until the group is closed.
 
 Every extrinsic request returns exactly one beat on sx_ext_valid, with the same
 group, soft slot and beat number, in the order in which the requests were
-accepted. A request that goes straight to the slices returns seven edges after
-the edge that accepted it, and one that waited in the input skid buffer eight.
+accepted. A request returns seven edges after the edge that accepted it, unless
+it is accepted within U edges after an update beat, or at once behind such a
+request. It may then wait in the input skid buffer and returns up to U edges
+later.
 A request is refused when its group does not own the soft state or when the
 round's two update passes are not complete. A refused request returns zeros
 and is counted in EXT_REFUSED_COUNT. The values of an extrinsic beat are given
@@ -417,10 +419,17 @@ extrinsic requests.
 
 Extrinsic requests are taken one a cycle with sx_llr_ready high. Update beats
 reach the slices at most one every U cycles, and a request of either kind that
-follows an update beat reaches the slices U cycles after it. sx_llr_ready falls
-only while the skid buffer is full, so passes of either kind follow each other
-with no stall beyond that rate. An update pass sent without pauses gives a
-soft_sector_cycles of at most 128 x U - 1.
+follows an update beat reaches the slices U cycles after it. While an update
+pass runs, sx_llr_ready is high on one edge in U. After an extrinsic request or
+beat 127 it can also be high on the edge after the next update beat, and it
+then stays low for 2 x U - 2 edges. Passes of either kind sent in order follow each
+other with no stall beyond that rate. An update pass sent without pauses gives
+a soft_sector_cycles of at most 128 x U - 1. An extrinsic pass sent at once
+after beat 127 of an update pass, with or without pauses in that pass, starts
+within U edges of that beat and gives an extrinsic_sector_cycles of 128. An
+extrinsic request sent in the middle of an update pass delays the rest of that
+pass by two edges, and an extrinsic pass sent after an unfinished update pass
+takes one cycle more than 128.
 
 
 Rebuilt sectors

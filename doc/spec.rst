@@ -373,13 +373,33 @@ recovered sector that ended it can arrive. Both would read the owner's syndrome
 macro in the same cycle, so such a beat is sent with soft_syn_zero set and reads
 nothing. Its state is never used, because the exchange has ended.
 
-sx_llr_ready falls while the skid buffer is full, which happens only while the
-slices hold soft_ready low after an update beat. It also falls for one edge
-after each update beat of a running update pass, which stays within the update
-rate and leaves the skid buffer empty at the end of the pass, so that an
-extrinsic pass that follows at once is not stalled. The path of an extrinsic
-beat that goes straight to the slices takes seven edges, and eight when the beat
-waited in the skid buffer, as the first beats after an update pass can.
+sx_llr_ready comes from a register, so it is decided two edges ahead. It is
+high at an edge only when both the beat that may be accepted at the edge before
+and the beat that it admits can leave or wait under the slices' spacing, with
+the skid buffer holding at most one beat. It also stays low where the beat that
+it admits would only wait in the skid buffer behind an update beat. The port
+expects an update beat while an update pass runs, that is, after an accepted
+update beat other than beat 127, through any pause. sx_llr_ready is then high
+on one edge in U, and each update beat goes to the slices in the cycle after it
+is accepted.
+
+The second update beat after an extrinsic beat, or after beat 127 of an update
+pass, can be accepted one edge early and then waits in the skid buffer. sx_llr_ready
+then stays low until that beat has left, which costs no edge against the update
+rate because the beat came early. The skid buffer is therefore empty at the end
+of every update pass, and an extrinsic pass that follows at once is taken at
+one beat a cycle, every beat going straight to the slices. An extrinsic request
+sent in the middle of an update pass delays the rest of that pass by two edges,
+because the edge after the request is held for the expected update beat. For
+the same reason an extrinsic pass sent after an unfinished update pass takes
+one cycle more than 128.
+
+The path of an extrinsic beat that goes straight to the slices takes seven
+edges. A beat that waits in the skid buffer takes one edge more for each cycle
+that it waits, at most U more, and the requests that follow it at once keep
+the extra edge until the request stream pauses. An extrinsic beat waits
+only when it is accepted within U edges after an update beat has gone to the
+slices, or behind another request that waited.
 
 .. list-table::
    :header-rows: 1
@@ -1002,3 +1022,17 @@ that gives the reason names the change.
        +test=recover rebuilt a wrong sector, because the last slot-0 beat and
        the recovered sector's first command then read one syndrome macro in
        the same cycle.
+   * - sx_llr_ready holds off a beat that would only wait in the skid buffer
+       behind an update beat, and expects an update beat while an update pass
+       runs (update_expected_q), so the skid buffer stays empty in an update
+       pass. An extrinsic request that does not follow an update beat within
+       U edges takes seven edges.
+     - The bench run +test=soft failed with "extrinsic pass of slot 0 took 129
+       cycles" for an extrinsic pass sent at once after an update pass with a
+       pause before beat 1. The last update beat waited in the skid buffer
+       while the first extrinsic beat arrived. In the run +test=workload all
+       896 extrinsic beats came back in 8 edges against the limit of 8,
+       because the skid buffer filled where passes switched and every later
+       beat passed through it. After the change +test=soft passes and the
+       workload's 896 extrinsic beats all come back in 7 edges, with
+       extrinsic_sector_cycles 128 and soft_sector_cycles 255.

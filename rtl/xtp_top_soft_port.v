@@ -258,28 +258,39 @@ always @(posedge clk) begin
         awake_q <= 1'b1;
 end
 
-// ready looks two edges ahead, since a beat that may arrive at this edge and
-// the one ready admits next must both find room under the slices' spacing
+// ready looks two edges ahead, since the beat that may arrive at this edge
+// and the one that ready admits next must both fit under the slices' spacing.
+// It also holds off a beat that would only wait in the skid behind an update,
+// which keeps the skid empty in an update pass, so the extrinsic pass that
+// follows is neither stalled nor a cycle late.
 function room;
     input       skid_after;
     input       update_after;
     input [1:0] spacing_after;
     input       ready_now;
+    input       update_expected;
     begin
-        if (skid_after)
-            room = (spacing_after == 2'd0) ? (~ready_now | ~update_after) : (spacing_after == 2'd1);
-        else
-            room = (spacing_after == 2'd0) | ~ready_now | (spacing_after == 2'd1);
+        room = ~spacing_after[1] & ~(skid_after ? update_after : (ready_now & update_expected));
     end
 endfunction
 
-// an update leaving while the port register holds an update means that an
-// update pass is running. one idle edge then keeps the skid empty at the end
-// of the pass, so an extrinsic pass that follows at once is taken without a gap.
-// ready is found for each outcome of the head's decision, which selects last.
-wire ready_kept = room(skid_valid_q | taken, skid_valid_q ? ~skid_mode_q : ~port_mode_q, spacing_idle, ready_q);
-wire ready_sent = room(skid_valid_q & taken, ~port_mode_q, spacing_idle, ready_q);
-wire ready_paced = room(skid_valid_q & taken, ~port_mode_q, spacing_load, ready_q) & ~(taken & ~port_mode_q);
+// the beat that may arrive at this edge counts as an update while an update
+// pass runs, that is, after an update beat other than beat 127, pauses included
+reg update_expected_q;
+
+wire update_expected = taken ? (~port_mode_q & (port_beat_q != 7'd127)) : update_expected_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        update_expected_q <= 1'b0;
+    else
+        update_expected_q <= update_expected;
+end
+
+// ready is found for each outcome of the head's decision, which selects last
+wire ready_kept = room(skid_valid_q | taken, skid_valid_q ? ~skid_mode_q : ~port_mode_q, spacing_idle, ready_q, update_expected);
+wire ready_sent = room(skid_valid_q & taken, ~port_mode_q, spacing_idle, ready_q, update_expected);
+wire ready_paced = room(skid_valid_q & taken, ~port_mode_q, spacing_load, ready_q, update_expected);
 
 always @(posedge clk) begin
     if (!port_rst_n)
