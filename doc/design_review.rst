@@ -37,8 +37,9 @@ Findings of the plan's review
        pass adds two more cycles.
      - high
      - Each figure counts from the first accepted beat of a sector or pass to
-       its last, both included. sx_llr_ready falls only while the skid buffer
-       is full, and a beat that follows an update beat waits only U cycles.
+       its last, both included. While an update pass runs, sx_llr_ready admits
+       one beat in U, so that the skid buffer is empty when the pass ends, and
+       a beat that follows an update beat waits only U cycles.
      - +test=workload prints the figures, and +test=soft runs update and
        extrinsic passes back to back in both orders and checks each span.
    * - 3
