@@ -900,16 +900,22 @@ Sizes and margins
      - 528 soft pins on 90.94 um, one per 0.17 um, which is more than three
        M5 tracks of 0.048 um a pin.
    * - top width and height
-     - Four slices and three channels of 10 um take 4 x 88.5 + 3 x 10 =
-       384 um. With the side margins the top is 485.1 x 373.1 um, which is
-       1.30:1.
+     - Four slices and three channels of about 10 um take
+       4 x 90.94 + 3 x 10 = 393.7 um. Side margins of 10 um hold the port
+       buffers and the edge taps, and the pins of the hard streams and the
+       rebuilt sectors need only the height of the part below the row, so
+       the top is 413.9 um wide. At 1.3:1 it is 318.3 um high, or
+       131,742 um2 against the goal of 170,000 um2. With the margins of 30 um
+       of the first pass the die grew in both directions and left most of
+       the south part empty.
    * - top north pins
      - 2,072 soft exchange pins. The 512 data pins of each slice lie in the
-       88.5 um above it.
-   * - top east macros
-     - Below a north strip of 15 um and the slice row,
-       373 - 15 - 178 = 180 um remain, and the two 256x128 macros stacked
-       take 2 x 84 = 168 um.
+       90.9 um above it.
+   * - top south part
+     - Below a north strip of 15.1 um and the slice row, 114.2 um remain.
+       The two 256x128 macros (16.72 x 84 um) side by side with an 8 um gap
+       take 41.4 x 84 um of it at the east edge, and the top's other cells
+       fill 7.3% of the free area.
    * - soft exchange
      - 1,000 - 650 - 30 = 320 ps from the pin to the first flop, setup
        included. The same holds from the output register's clock to the pin.
@@ -942,8 +948,9 @@ Sizes and margins
        flops of pclk, and the top has 20 chain ports (scan_in and scan_out
        bits 40 to 59) beside the slices' 40.
 
-SOFT_LANES is 64. The outlines above are those of the first pass through
-layout, and the cell counts of each level are in the run records.
+SOFT_LANES is 64. The top's outline above is that of run top-outline on the
+slice of run slice-route2, and the cell counts of each level are in the run
+records.
 
 
 Targets

@@ -138,16 +138,14 @@ if {[info exists eco_routed_repair] && $eco_routed_repair} {
 
     # The router can stop on a pin without an access point (DRT-1231) on a net that the repairs
     # did not touch. The nets of that pin's cell then lose their wires and the route runs again.
+    # The route's own error is caught rather than its log read. Run inside with_output_to_variable,
+    # the router wrote no report and left the 56 nets that the repairs touched open.
     for {set attempt 0} {1} {incr attempt} {
-        with_output_to_variable route_log {
-            detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1
-        }
-        puts $route_log
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-            if {[regexp {\[ERROR ([A-Z]+-\d+)\]} $route_log -> code]} {
-                error "eco: detailed route stopped with $code"
-            }
+        if {![catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
             break
+        }
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            error "eco: detailed route stopped: $message"
         }
         if {$attempt == 3} {
             error "eco: detailed route stops on DRT-1231 at $pin after three retries"
