@@ -259,21 +259,27 @@ puts [format "clock: top registers at %.1f ps mean, slices %.1f ps inside" $top_
 # has no buffer to take out. The register tree is then delayed behind its root instead.
 set slice_now [mean_latency $slice_names]
 if {$slice_now > $top_latency - $slice_latency + $clock_balance_ps} {
-    set tree_roots {}
+    # the builder's register and clock-gate trees get one root of their own to delay
+    set tree_loads {}
     foreach term [$clk getITerms] {
         if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[$inst getName] in {clkbuf_slices_root clkbuf_north_root}} continue
-        lappend tree_roots $inst
+        if {[[$term getInst] getName] in {clkbuf_slices_root clkbuf_north_root}} continue
+        lappend tree_loads [iterm_name $term]
     }
-    if {[llength $tree_roots] != 1} {
-        error "register tree has [llength $tree_roots] roots on the clock port's net"
+    if {![llength $tree_loads]} {
+        error "no register tree on the clock port's net"
     }
-    set register_pins [lmap pin $pins {get_full_name $pin}]
-    balance registers [lindex $tree_roots 0] $register_pins [expr {$slice_now + $slice_latency}]
-    lassign [::clock_arrival::measure clk] name pins means
-    set top_latency [expr {1e12 * [dict get $means ss]}]
-    puts [format "clock: top registers at %.1f ps mean after the delay" $top_latency]
+    insert_buffer -buffer_cell $clock_root_buffer -net clk -load_pins [get_pins $tree_loads] \
+        -location [list $port_x 4.0] -buffer_name clkbuf_registers_root -net_name clk_registers
+    set target [expr {$slice_now + $slice_latency}]
+    for {set index 0} {$index < $clock_delay_limit} {incr index} {
+        if {$top_latency >= $target - $clock_balance_ps} break
+        delay_branch [$block findInst clkbuf_registers_root] $index
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure clk] name pins means
+        set top_latency [expr {1e12 * [dict get $means ss]}]
+    }
+    puts [format "clock: registers branch at %.1f ps against %.1f ps, %d delay buffers" $top_latency $target $index]
 }
 balance north $north_root $north_names $top_latency
 balance slices $slice_root $slice_names [expr {$top_latency - $slice_latency}]

@@ -267,67 +267,6 @@ proc pin_center_x {master name} {
     return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
 }
 
-# Each slice's soft launch registers of the controls stand fixed in a row just above the slice,
-# each over the pin that it drives, so that the slice's soft_valid and its qualifiers arrive from
-# a register a few microns away. They are spaced for their scan twins.
-set launch_pins {valid_q soft_valid extrinsic_q soft_extrinsic slot_q soft_slot refuse_q soft_refuse syn_zero_q soft_syn_zero}
-for {set bit 0} {$bit < 2} {incr bit} { lappend launch_pins "group_q\\\[$bit\\\]" "soft_group\[$bit\]" }
-for {set bit 0} {$bit < 7} {incr bit} { lappend launch_pins "beat_q\\\[$bit\\\]" "soft_beat\[$bit\]" }
-set launch_y [snap_up [expr {$row_top + $macro_halo_um + $row_height - $core_bottom}] $row_height]
-set launch_y [expr {$core_bottom + $launch_y + $row_height}]
-set launch_row ""
-foreach row [$block getRows] {
-    if {abs([lindex [$row getOrigin] 1] - [um $launch_y]) < 2} {
-        set launch_row $row
-    }
-}
-if {$launch_row eq ""} {
-    error "no row at $launch_y um for the soft launch registers"
-}
-set launch_step [expr {[[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] + 2 * [$launch_row getSpacing]}]
-set taken {}
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMin] == [um $launch_y]} {
-            lappend taken [list [$box xMin] [$box xMax]]
-        }
-    }
-}
-proc free_at {x width} {
-    foreach span $::taken {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-            return 0
-        }
-    }
-    return 1
-}
-set site_dbu [$launch_row getSpacing]
-set launched 0
-for {set p 0} {$p < [llength $slices]} {incr p} {
-    foreach {register pin} $launch_pins {
-        set inst [$block findInst "u_soft_launch$p.$register\$_DFF_P_"]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst "u_soft_launch$p.$register\$_SDFF_PN0_"]
-        }
-        if {$inst eq "NULL"} {
-            error "no soft launch register $register for slice $p"
-        }
-        set want [um [expr {[lindex $slice_x $p] + [pin_center_x $slice_master $pin]}]]
-        set x0 [lindex [$launch_row getOrigin] 0]
-        set x [expr {$x0 + round(double($want - $x0) / $site_dbu) * $site_dbu}]
-        for {set step 0} {![free_at $x $launch_step]} {incr step} {
-            set x [expr {$x + ($step % 2 ? -1 : 1) * ($step + 1) * $site_dbu}]
-        }
-        $inst setOrient [$launch_row getOrient]
-        $inst setLocation $x [um $launch_y]
-        $inst setPlacementStatus FIRM
-        lappend taken [list $x [expr {$x + $launch_step}]]
-        incr launched
-    }
-}
-puts "soft launch registers: $launched fixed above their slices at y $launch_y um"
-
 for {set p 0} {$p < [llength $slices]} {incr p} {
     set x [lindex $slice_x $p]
     for {set bit 0} {$bit < 256} {incr bit} {

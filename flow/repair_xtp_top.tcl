@@ -8,6 +8,8 @@ set start [clock milliseconds]
 load_stage 5_place.odb
 read_constraints
 set_layers
+source flow/launch_$design.tcl
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 5
 detailed_placement

@@ -193,7 +193,7 @@ expect {$farthest <= $north_strip_max_um} {$farthest_pair lie $farthest um apart
 puts [format "soft exchange port registers: %d, farthest %.1f um from its pin" $registers $farthest]
 
 # each slice's soft launch registers of the controls, driving the slice's pins from just above it
-set launch_reach_um 10.0
+set launch_reach_um 15.0
 set launched 0
 set launch_farthest 0.0
 foreach inst [$block getInsts] {

@@ -1,0 +1,86 @@
+# Each slice's soft launch registers of the controls stand fixed in a row just above the slice,
+# each over the pin that it drives, so that the slice's soft_valid and its qualifiers arrive from
+# a register a few microns away. This runs on the placed top: the scan stage makes each scan
+# twin anew, which loses a placement made in the floorplan. Only the fixed cells of the row
+# count as taken, and the next legalization moves the rest out of the way.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height_dbu [expr {round(0.270 * $dbu)}]
+
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+        lappend slices [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set slices [lmap pair [lsort -integer -index 0 $slices] {lindex $pair 1}]
+set slice_top 0
+foreach inst $slices {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+}
+
+# the second row above the slices' halo, whatever the orientation of its cells
+set launch_row ""
+set wanted [expr {$slice_top + round($macro_halo_um * $dbu) + $row_height_dbu}]
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= $wanted && ($launch_row eq "" || $y < [lindex [$launch_row getOrigin] 1])} {
+        set launch_row $row
+    }
+}
+if {$launch_row eq ""} {
+    error "no row above the slices for the soft launch registers"
+}
+set launch_y [lindex [$launch_row getOrigin] 1]
+set site_dbu [$launch_row getSpacing]
+set launch_step [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] + 2 * $site_dbu}]
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $launch_y} {
+        lappend taken [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+proc launch_free {x width} {
+    foreach span $::taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set launch_pins {valid_q soft_valid extrinsic_q soft_extrinsic slot_q soft_slot refuse_q soft_refuse syn_zero_q soft_syn_zero}
+for {set bit 0} {$bit < 2} {incr bit} { lappend launch_pins "group_q\\\[$bit\\\]" "soft_group\[$bit\]" }
+for {set bit 0} {$bit < 7} {incr bit} { lappend launch_pins "beat_q\\\[$bit\\\]" "soft_beat\[$bit\]" }
+set launched 0
+for {set index 0} {$index < [llength $slices]} {incr index} {
+    set slice [lindex $slices $index]
+    foreach {register pin} $launch_pins {
+        set inst NULL
+        foreach suffix {{$_DFF_P_} {$_SDFF_PN0_}} {
+            if {$inst eq "NULL"} {
+                set inst [$block findInst "u_soft_launch$index.$register$suffix"]
+            }
+        }
+        if {$inst eq "NULL"} {
+            error "no soft launch register $register for slice $index"
+        }
+        lassign [[$slice findITerm $pin] getAvgXY] found want
+        if {!$found} {
+            error "no place for pin $pin of [$slice getName]"
+        }
+        set x0 [lindex [$launch_row getOrigin] 0]
+        set x [expr {$x0 + round(double($want - $x0 - $launch_step / 2) / $site_dbu) * $site_dbu}]
+        for {set step 0} {![launch_free $x $launch_step]} {incr step} {
+            set x [expr {$x + ($step % 2 ? -1 : 1) * ($step + 1) * $site_dbu}]
+        }
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$launch_row getOrient]
+        $inst setLocation $x $launch_y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x [expr {$x + $launch_step}]]
+        incr launched
+    }
+}
+puts "soft launch registers: $launched fixed above their slices at y [expr {$launch_y / double($dbu)}] um"
