@@ -475,3 +475,124 @@ Not checked: any flow stage on the new outline, the placement density of the
 smaller south part, the clock tree to the buffers in their new places, and
 the drop at the buffers. The flat-timing figure in shift mode with the
 disabled checks was not run.
+
+
+Review of the slice outline
+===========================
+
+This change (commits 7476600 and 17c7356, with the specification text of
+commit 38dbe19) counts utilization as the area of every instance, macros
+included, over the core area, derives the slice outline at 53% from the
+synthesized area, makes the floorplan check fail more than 2 points from 53%,
+keeps a gap of 0.288 um between the stacked 64x256 macros and gives each macro
+kind a power grid of its own. It was read against the specification and the
+requirements by a reviewer with no part in it. The reading covered
+flow/floorplan_xtp_slice.tcl, flow/pdn_xtp_slice.tcl,
+flow/settings/xtp_slice.tcl, tests/check_floorplan.tcl,
+tests/cases/xtp_slice_extra_macro.tcl, the slice-check target in the Makefile,
+flow/report.tcl, the routed ECO change in flow/eco.tcl, the record of run
+slice-route2, and that run's floorplan, global route, detailed route and final
+logs. The final DEF of run slice-route2 and the fakeram7_64x256 LEF of the
+ASAP7 platform were read with short scripts to find the M5 straps, the north
+pins and the macros' supply bars. No flow stage was run.
+
+The outline was recomputed. The eight macros take 4 x 1,556.1 + 4 x 280.9 =
+7,348.0 um2. With the 1,408.5 um2 of synthesized cells in the floorplan log of
+run slice-route2 the core at 53% is 16,522 um2, and with the specification's
+1,414.1 um2 it is 16,532 um2. Both give a 1:2 core 90.9 um wide, which is
+90.936 um on 0.054 um sites, and 181.98 um high on 0.27 um rows. The die with
+its two edge rows is 90.936 x 182.52 um, or 16,598 um2, which is 902 um2 under
+the goal of 17,500 um2, and its height over width is 2.007. The floorplan log
+reads 52.9%, and report_design_area at that stage rounds to 53%. This reading
+matches the intent of the requirements' 53%, which is a floorplan figure in the
+tool's own terms, and the review item that asked for it. Note that the outline
+is sized from the synthesized cells and not from the routed cell area of pass 1
+(1,872 um2), which would have given about 93.3 x 186.5 um.
+
+The soft channel is 90.936 - 2 x 33.25 = 24.44 um wide and
+2 x 46.8 + 0.288 = 93.89 um high, above the 22 um floor that the floorplan
+script keeps. The floor would set the width only below about 954 um2 of
+synthesized cells, and the check would then fail only below about 647 um2.
+Global routing of run slice-route2 ended with no overflow on any layer, and its
+detailed route with no marker. The final DEF has 528 pins on the north edge,
+0.144 to 0.192 um apart (three to four M5 tracks) across the whole width. 43 of
+them stand over a core M5 strap pair, which ends 0.247 um below the die edge,
+and they were routed without a marker. The gap of 0.288 um is six M4 tracks,
+and the M4 spacing markers of run slice-route are gone in run slice-route2. The
+case under tests/cases lifts the placed figure to 63.4%, and the slice-check
+target sees the check fail on it.
+
+Commit 17c7356 ran the router inside with_output_to_variable, and in run
+slice-route2 the ECO then left its 56 touched nets open. A later commit
+replaced that code, and it was not part of this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked for
+     - Covering test or run
+   * - 1
+     - Sign-off reads 0.93% on VDD and 0.78% on VSS against the locked 0.4%
+       (run slice-route2), on the row at y = 149.04 um at the west edge of
+       the soft channel, where two delay buffers of the clock root and a hold
+       buffer stand. In the final DEF the first core M5 pair east of the
+       west column is at x = 38.1 um, while the rows begin at the halo edge
+       (x = 34.25 um). The rails there are fed from their east end only, over
+       3.85 um, which gives about twice the drop of a rail midway between two
+       pairs 5.4 um apart at the same current per length. The east edge of
+       the channel has 2.2 um (pair at 54.3 um, halo at 56.69 um). The core
+       straps keep an offset of 0.3 um from the die edge, so their place
+       against the channel edges follows from the width, and the
+       specification derives no strap there. The floorplan estimate (0.20%
+       and 0.24%) lumps each macro's current into one node and did not show it.
+     - high
+     - Place a strap pair just outside each column's halo over the channel's
+       full height (about 15 of its 509 M5 tracks). Derive the longest rail
+       end and its drop in the specification, and judge the grid by
+       sign-off's IR check as early in the flow as that check can run.
+     - Sign-off's IR check at the slice, drop/VDD and drop/VSS at most 0.4%.
+   * - 2
+     - The macro grids stop short at the gap. In the final DEF the lower
+       macros' M5 straps end at y = 124.032 and 124.416 um and the upper
+       macros' begin at 126.496 and 126.864 um, so one VDD and one VSS bar
+       of each 64x256 macro (of 61 each) meets no strap (lower macros at
+       y = 125.088 and 124.704 um, upper at 126.096 and 125.712 um). The
+       specification says that the straps meet every bar. The cause in the
+       grid generator was not traced.
+     - low
+     - Carry the straps across the gap (one grid over each column, or no
+       halo on the facing sides), and add a check that every macro supply
+       bar meets a strap of its net, seen to fail once on a case.
+     - That check on the pdn database, and sign-off's IR check.
+   * - 3
+     - The check holds the placed slice (54.0%), but the final database is
+       at about 55.3% by the same figure: 1,731.0 um2 of cells in the final
+       report of run slice-route2 and 2,699 taps of 0.029 um2 beside the
+       7,348.0 um2 of macros, over 16,548.5 um2. That report still prints
+       the old reading (18.8% of the area that macros leave free). The
+       specification's 1,414.1 um2 of cells names no run and differs from the
+       1,408.5 um2 of run slice-route2.
+     - low
+     - State in the specification that the 53% holds at placement, as the
+       check reads it, and give the final figure with its run. Have the
+       final report print the same reading, and name the run of the cell
+       area.
+     - The floorplan check on the placed database, and the final report.
+   * - 4
+     - The floorplan check has no rule for the gap between stacked macros.
+       Its halo rule skips macros, so a gap of 0 passes the check and only
+       sign-off's routing markers would show the fault.
+     - low
+     - Add a rule that the macros of a column keep at least the gap, with a
+       case that removes it, seen to fail once.
+     - The floorplan check with that case.
+
+Not checked: any flow stage, the drop at the macro bars that meet no strap,
+whether sign-off's IR check can run before routing, the floorplan check on the
+final database, a case below the utilization target, timing across the wider
+channel, the top's outline on the wider slice, and the scan, tree and ECO parts
+of commit 7476600 beyond the outline and the grid.
