@@ -261,20 +261,24 @@ set slice_now [mean_latency $slice_names]
 if {$slice_now > $top_latency - $slice_latency + $clock_balance_ps} {
     # the builder's register and clock-gate trees get one root of their own to delay
     set tree_loads {}
+    set tree_terms {}
     foreach term [$clk getITerms] {
         if {![$term isInputSignal]} continue
         if {[[$term getInst] getName] in {clkbuf_slices_root clkbuf_north_root}} continue
         lappend tree_loads [iterm_name $term]
+        lappend tree_terms $term
     }
     if {![llength $tree_loads]} {
         error "no register tree on the clock port's net"
     }
     insert_buffer -buffer_cell $clock_root_buffer -net clk -load_pins [get_pins $tree_loads] \
         -location [list $port_x 4.0] -buffer_name clkbuf_registers_root -net_name clk_registers
+    # insert_buffer may add a number to the name, so the root is found by its net
+    set registers_root [[[[lindex $tree_terms 0] getNet] getFirstOutput] getInst]
     set target [expr {$slice_now + $slice_latency}]
     for {set index 0} {$index < $clock_delay_limit} {incr index} {
         if {$top_latency >= $target - $clock_balance_ps} break
-        delay_branch [$block findInst clkbuf_registers_root] $index
+        delay_branch $registers_root $index
         estimate_parasitics -placement
         lassign [::clock_arrival::measure clk] name pins means
         set top_latency [expr {1e12 * [dict get $means ss]}]
