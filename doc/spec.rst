@@ -771,9 +771,9 @@ Modes, scan and clock gates
 The modes are func and shift. In shift, scan_en is high and both clocks run at
 100 MHz. The design is full scan with SDFH flops inserted by the flow. Chains
 hold at most 400 flops and one clock domain each, and each level exports its
-chains as ports. A slice has SCAN_CHAINS = 10 chains. The top has 16 chains of
-its own, so SCAN_PORTS = 4 x 10 + 16 = 56. Chain c of slice s uses
-scan_in[10s+c] and scan_out[10s+c], and the top's chains use bits 40 to 55. In
+chains as ports. A slice has SCAN_CHAINS = 10 chains. The top has 20 chains of
+its own, so SCAN_PORTS = 4 x 10 + 20 = 60. Chain c of slice s uses
+scan_in[10s+c] and scan_out[10s+c], and the top's chains use bits 40 to 59. In
 the RTL every scan_out is tied low until the flow stitches its chain, and the
 slices' chains are wired through the top.
 
@@ -944,9 +944,9 @@ Sizes and margins
        and 511 x 32 = 16,352 both meet.
    * - scan
      - A slice's 10 chains hold up to 4,000 flops for its 1,733. The top's
-       6,392 flops need 17 chains of at most 400, one of them for the 55
-       flops of pclk, and the top has 20 chain ports (scan_in and scan_out
-       bits 40 to 59) beside the slices' 40.
+       7,575 flops, with the soft launch registers, fill its 20 chains to at
+       most 396 of 400 (19 on clk, one for the 55 flops of pclk), so about
+       80 more flops would need more chain ports.
 
 SOFT_LANES is 64. The top's outline above is that of run top-outline on the
 slice of run slice-route2, and the cell counts of each level are in the run
