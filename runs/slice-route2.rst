@@ -157,3 +157,17 @@ Results
 
 Stage wall times of run slice-route2: floorplan 20 s, pdn 52 s, scan 75 s,
 place 123 s, cts 149 s, grt 94 s, route 2,573 s, eco 1,805 s, final 14 s.
+
+Not run, and weaknesses found
+=============================
+
+The scan-shift, four-state and flat-timing scripts and make handoff have not
+run on this slice. The scan-shift script is expected to fail: the restitching
+after global placement walks each chain back from its scan output through scan
+flops only and stops at the first buffer in a hop, so it restitched and listed
+only the flops after that buffer (4_scan_chains.txt lists 315 of the 1,733
+flops; on chain 5 of the final database the listed head's scan input comes
+from buffer place3197). The walk must pass through buffers, as it does at the
+scan output. The independent review of this change (doc/design_review.rst)
+also found that one supply bar of each 64x256 macro, next to the stacked gap,
+meets no M5 strap, and that the floorplan check has no rule for the gap.
