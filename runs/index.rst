@@ -112,3 +112,53 @@ markers in sign-off.
      - not routed
      - not measured
      - top-clock.rst
+   * - slice-pass2 (branch commit 7476600)
+     - xtp_slice
+     - routed ECO (82 markers after it)
+     - -16.4 at global route
+     - -66.8 at global route
+     - +2.5 at global route
+     - 0
+     - 82 (router, after the ECO)
+     - not measured
+     - slice-route2.rst
+   * - slice-route2 (commit bde52cf)
+     - xtp_slice
+     - GDS and sign-off
+     - +39.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 1,742.5
+     - slice-route2.rst
+   * - slice-ir-straps (trial of bde52cf's flow)
+     - xtp_slice
+     - detailed route and sign-off ir
+     - +2.2 after the tree
+     - 0 after the tree
+     - +8.3 after the tree
+     - 0
+     - 0 (router)
+     - not measured
+     - slice-route2.rst
+   * - top-outline-trial (commit 82d6185)
+     - xtp_top
+     - global route; first detailed-route iteration
+     - -135.7
+     - -1,257.0
+     - -3.0
+     - 163
+     - 10,406 (router, first iteration)
+     - not measured
+     - top-outline.rst
+   * - top-outline (commit ffd52fa)
+     - xtp_top
+     - global route
+     - -97.6
+     - -2,366.9
+     - -24.8
+     - 640
+     - not routed
+     - not measured
+     - top-outline.rst
