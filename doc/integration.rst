@@ -78,8 +78,9 @@ the rebuild unit with both 256x128 macros east and the group tracker and
 register port south. Each slice takes its part of the soft bus straight down
 from the north pins above it.
 
-The size of the released top is not given here, because its outline changes in
-the current pass and no final layout of it exists yet.
+The current floorplan (run top-outline) is 413.856 x 318.330 um, with the two
+256x128 macros side by side at the south-east corner. That layout is placed
+and globally routed only, and the size can change before release.
 
 
 Pins
@@ -115,8 +116,9 @@ least two tracks apart. LEVEL_pins.csv gives the place of every pin.
    * - east
      - M4
      - rb_*
-     - Between the rebuild buffers and the slice row, controls first and
-       then rb_data from south to north.
+     - Above the rebuild buffers, which stand at the south-east corner, and
+       below the slice row, controls first and then rb_data from south to
+       north.
    * - south
      - M5
      - clk, pclk, prst_n, rst_n, reg_*, scan_en, scan_in, scan_out

@@ -117,3 +117,8 @@ Not run: detailed routing, the ECO, sign-off, flat timing and the other own
 checks on this top. Wall time per stage of run top-outline on the loaded
 machine: placement 6 min 8 s and its repair 1 min 7 s, tree 6 min 23 s,
 global route 3 min 20 s.
+
+The placed top is in runs/xtp_top_outline_place.png (make top-report on run
+top-outline): the slices in one row under the north strip, the rebuild
+buffers side by side at the south-east corner, and the top's logic in two
+groups below slices 1 and 3.
