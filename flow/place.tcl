@@ -96,6 +96,7 @@ if {[info exists scan_reorder] && $scan_reorder} {
 
     # collect every chain from its scan output back to its head net before any pin moves
     set chains {}
+    set bypassed {}
     foreach bterm [$block getBTerms] {
         if {![regexp "^$scan_out_port\\\[(\\d+)\\\]\$" [$bterm getName]]} continue
         set tail_net [$bterm getNet]
@@ -105,10 +106,19 @@ if {[info exists scan_reorder] && $scan_reorder} {
             set tail [[lindex $found 1] findITerm A]
             set found [scan_driver [$tail getNet]]
         }
+        # a buffer within a hop is passed, and left out when the chain is stitched again
         set flops {}
-        while {[lindex $found 0] eq "inst" && [string match SDF* [[[lindex $found 1] getMaster] getName]]} {
-            set flops [linsert $flops 0 [lindex $found 1]]
-            set found [scan_driver [[[lindex $found 1] findITerm SI] getNet]]
+        while {[lindex $found 0] eq "inst"} {
+            set inst [lindex $found 1]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                set flops [linsert $flops 0 $inst]
+                set found [scan_driver [[$inst findITerm SI] getNet]]
+            } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend bypassed $inst
+                set found [scan_driver [[$inst findITerm A] getNet]]
+            } else {
+                break
+            }
         }
         if {![llength $flops]} {
             error "scan: no chain reaches [$bterm getName]"
@@ -187,6 +197,21 @@ if {[info exists scan_reorder] && $scan_reorder} {
         }
     }
     close $report
+
+    # Buffers of the old hops that now drive nothing go through remove_buffers, which keeps the
+    # timing graph whole. Destroyed in odb, they crashed the next repair_design. An empty list
+    # would strip every buffer.
+    set idle {}
+    foreach inst [lsort -unique $bypassed] {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            lappend idle [$inst getName]
+        }
+    }
+    if {[llength $idle]} {
+        remove_buffers {*}$idle
+    }
+    puts "scan: [llength $idle] buffers of the old hops removed"
     puts [format "scan: %d chains stitched again, hops %.0f um long in all, were %.0f um" [llength $chains] \
         [expr {$hops_after / 1000.0}] [expr {$hops_before / 1000.0}]]
     stage_time scan_reorder $start

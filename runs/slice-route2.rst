@@ -171,3 +171,10 @@ from buffer place3197). The walk must pass through buffers, as it does at the
 scan output. The independent review of this change (doc/design_review.rst)
 also found that one supply bar of each 64x256 macro, next to the stacked gap,
 meets no M5 strap, and that the floorplan check has no rule for the gap.
+
+After this run, flow/place.tcl was changed to pass buffers in a hop and to
+remove, through remove_buffers, those that the new order leaves idle (removed
+in odb, they crashed the next repair_design). Run on a copy of this run's
+scan database, the chains held 173 to 174 flops each, 1,733 in all, with 11
+buffers removed and setup +39.7 ps after placement. No slice has been built
+through with it yet.
