@@ -332,8 +332,10 @@ block's constraints derate by 10% since it exists at one corner only.
 Status
 ======
 
-The design is not signed off. No level has passed a whole sign-off run, and
-the final layouts of this release have not been through one yet. The items
+The design is not signed off. No level has passed a whole sign-off run. The
+slice's second pass (run slice-route2) has been through one and is open only
+on its static IR drop and its record; the top on its new outline has not been
+routed. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

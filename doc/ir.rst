@@ -91,11 +91,11 @@ shows the worst drop of the nodes in it, and a cross marks the worst node.
 Results
 =======
 
-The final layouts of this release have not yet been through a sign-off run, so
-no figure or drop map of them is given here, and the static drop is not signed
-off at either level. The latest ir results on record are those of the first
-pass through layout (runs slice-route and top-route, recorded under runs/).
-Both levels' grids have changed since.
+The slice's second pass (run slice-route2, commit bde52cf) has been through a
+sign-off run; the top on its new outline has not, so the top's figures are
+still those of the first pass (run top-route), on a grid that has changed
+since. No drop map has been committed yet, and the static drop is not signed
+off at either level.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +108,14 @@ Both levels' grids have changed since.
      - Worst place and run
    * - xtp_slice
      - VDD
-     - 5.99 mV, 0.86%
-     - 1.07%
-     - u_syndrome.macro[0] (a 128x64 macro), run slice-route
+     - 6.48 mV, 0.93%
+     - 1.16%
+     - delaybuf_17_clk (34.88, 149.04 um), run slice-route2
    * - xtp_slice
      - VSS
-     - 6.29 mV, 0.90%
-     - 1.12%
-     - u_syndrome.macro[0], run slice-route
+     - 5.49 mV, 0.78%
+     - 0.98%
+     - delaybuf_17_clk (34.88, 148.77 um), run slice-route2
    * - xtp_top
      - VDD
      - 1.34%
@@ -127,10 +127,14 @@ Both levels' grids have changed since.
      - 1.29%
      - run top-route
 
-Added, the two levels reached 2.75% on VDD and 2.41% on VSS at 1.25 times
-virus power, within the 3% per rail. The slice missed its own share of 0.4%
-at virus power, with its worst spot at the 128x64 macros, whose 2.5 mW enter
-the grid at their M4 supply bars where these meet M5 straps 5.4 um apart.
+The slice misses its share of 0.4% at virus power. Its worst spot is no
+longer at the 128x64 macros, which now have M5 straps of their own, but on one
+row at the west edge of the soft channel, where two delay buffers of the
+ungated clock root chain and a hold buffer stand. That row's M1 and M2 rails
+end at the halo of the west column of 64x256 macros and reach a core M5 strap
+only at their east end, about 3.5 um away. Added to the top's first-pass
+figures, the levels would reach 2.84% on VDD and 2.27% on VSS at 1.25 times,
+but the two figures come from different passes and are not a sign-off result.
 
 
 Estimates

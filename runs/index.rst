@@ -135,9 +135,9 @@ markers in sign-off.
    * - slice-ir-straps (trial of bde52cf's flow)
      - xtp_slice
      - detailed route and sign-off ir
-     - +2.2 after the tree
-     - 0 after the tree
-     - +8.3 after the tree
+     - -2.0 after the tree
+     - -2.0 after the tree
+     - +5.1 after the tree
      - 0
      - 0 (router)
      - not measured

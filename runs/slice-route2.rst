@@ -83,8 +83,8 @@ with nothing left under them (M4 spacing, hold at FF, port skew, clock slew,
 slew), which have been removed. The record check fails because
 runs/signoff.csv still holds pass 1's area and wire length; no run with
 --record was made, since the grid will change again for the IR drop. bench,
-gatesim, coverage, mutants (86.7% and 70.0% by the design's own bench, 100%
-with the unit bench) and equiv pass.
+gatesim, coverage, mutants (30 of 30 and 20 of 20 with the unit bench, 86.7% and
+70.0% by the design's own bench alone) and equiv pass.
 
 Static IR drop
 ==============

@@ -56,7 +56,6 @@ Commit ffd52fa's flow through global route on the slice of run slice-route2
 
    outline 413.856 x 318.330 um, aspect 1.300: slices 90.936 x 182.520 um, channels 10.152/10.152/9.720 um, north strip 15.12 um, south part 114.19 um
    top cells 4437.0 um2 (north strip 755.2 um2), free area used 7.3%
-   soft launch registers: 56 fixed above their slices at y 301.59000000000003 um
    scan: 7575 flops replaced
    scan: 20 chains, longest 396
 
@@ -66,8 +65,11 @@ The soft launch registers were first fixed in the floorplan, but the scan
 stage makes each scan twin anew and lost that placement: the placer put
 them up to 107 um from their slice pins (u_soft_launch3's registers stood
 over slice 2). They are now fixed after placement, in flow/launch_xtp_top.tcl,
-at most 12.0 um from their pins. The top's floorplan check then passes but
-for one register::
+at most 12.0 um from their pins::
+
+   soft launch registers: 56 fixed above their slices at y 301.32 um
+
+The top's floorplan check then passes but for one register::
 
    FAIL: sx_llr_ready and sx_llr_ready$_SDFF_PN0_ lie 54.888 um apart
    soft launch registers: 56, farthest 12.0 um from its slice pin

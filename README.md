@@ -49,7 +49,12 @@ top-outline (runs/top-outline.rst) takes it to global route on the slice of
 run slice-route2; the top has not been routed on the new RTL, so its routed
 and sign-off figures below are still pass 1's, on the earlier RTL.
 
-The figures come from the runs named, recorded under runs/.
+The figures come from the runs named, recorded under runs/. Run slice-route2
+was built from commit bde52cf, and run top-outline from commit ffd52fa on that
+slice; the top's pass-1 figures are from run top-route. The commit that lands
+after them changes only the slice's scan restitching (flow/place.tcl) among
+the flow and RTL files, so a rebuild from it reorders the slice's chains and
+has not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
