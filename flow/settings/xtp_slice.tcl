@@ -29,6 +29,8 @@ set band_ports {soft_valid soft_extrinsic soft_slot soft_refuse soft_syn_zero so
 # power grid
 set pdn_script flow/pdn_xtp_slice.tcl
 set core_strap_pitch_um 5.4
+set edge_strap_inset_um 0.2
+set edge_strap_reach_um 1.0
 set syndrome_strap_pitch_um 0.72
 set state_strap_pitch_um 2.7
 
