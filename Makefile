@@ -126,6 +126,12 @@ slice-check: $(SLICE_PLACE)
 	! $(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb CASE=tests/cases/xtp_slice_extra_macro.tcl \
 	    openroad -exit tests/check_floorplan.tcl > $(SLICE_BUILD)/check_utilization_case.log 2>&1
 	grep -q "utilization .* lies more than 2 points from the target" $(SLICE_BUILD)/check_utilization_case.log
+	! $(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb CASE=tests/cases/xtp_slice_bar_without_via.tcl \
+	    openroad -exit tests/check_floorplan.tcl > $(SLICE_BUILD)/check_supply_case.log 2>&1
+	grep -q "bar of .* meets no via" $(SLICE_BUILD)/check_supply_case.log
+	! $(SLICE_RUN) DATABASE=$(SLICE_BUILD)/5_place.odb CASE=tests/cases/xtp_slice_closed_gap.tcl \
+	    openroad -exit tests/check_floorplan.tcl > $(SLICE_BUILD)/check_gap_case.log 2>&1
+	grep -q "apart in one column, less than the gap" $(SLICE_BUILD)/check_gap_case.log
 
 slice-early: $(SLICE_PLACE)
 	signoff run signoff/$(SLICE).toml --early $(SLICE_BUILD)/5_place.odb

@@ -84,6 +84,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# stacked macros keep the gap between them, which the halo rule above does not see
+set gap [expr {round($state_gap_um * $dbu)}]
+foreach lower $macros_placed {
+    set low [$lower getBBox]
+    foreach upper $macros_placed {
+        set high [$upper getBBox]
+        if {$upper eq $lower || [$high xMax] <= [$low xMin] || [$high xMin] >= [$low xMax]} continue
+        if {[$high yMin] < [$low yMin] || ([$high yMin] == [$low yMin] && [string compare [$upper getName] [$lower getName]] < 0)} continue
+        set space [expr {[$high yMin] - [$low yMax]}]
+        if {$space < $gap} {
+            miss [format "macros %s and %s stand %.3f um apart in one column, less than the gap of %.3f um" \
+                [$lower getName] [$upper getName] [um $space] $state_gap_um]
+        }
+    }
+}
+
 # every supply pin on its net
 set unconnected 0
 foreach inst [$block getInsts] {
@@ -96,6 +112,69 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
     miss "$unconnected supply pins are on no net"
 }
+
+# every macro supply bar joined from a strap above by a via of its own net
+proc via_bottom {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [$via getBottomLayer]
+}
+
+set net_vias {}
+foreach inst $macros_placed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ni {POWER GROUND} || $net eq "NULL" || [dict exists $net_vias $net]} continue
+        set vias {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lappend vias [list [via_bottom $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set net_vias $net $vias
+    }
+}
+set bars 0
+set bars_open 0
+foreach inst $macros_placed {
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ni {POWER GROUND} || $net eq "NULL"} continue
+        set nearby {}
+        foreach via [dict get $net_vias $net] {
+            lassign $via layer x0 y0 x1 y1
+            if {$x0 < [$outline xMax] && $x1 > [$outline xMin] && $y0 < [$outline yMax] && $y1 > [$outline yMin]} {
+                lappend nearby $via
+            }
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape bar_layer bar
+            incr bars
+            set joined 0
+            foreach via $nearby {
+                lassign $via layer x0 y0 x1 y1
+                if {$layer eq $bar_layer && $x0 < [$bar xMax] && $x1 > [$bar xMin] && $y0 < [$bar yMax] && $y1 > [$bar yMin]} {
+                    set joined 1
+                    break
+                }
+            }
+            if {$joined} continue
+            incr bars_open
+            if {$bars_open <= 8} {
+                miss [format "%s bar of %s on %s at (%.3f, %.3f) um meets no via of %s from above" \
+                    [[$iterm getMTerm] getName] [$inst getName] [$bar_layer getName] \
+                    [um [expr {([$bar xMin] + [$bar xMax]) / 2.0}]] [um [expr {([$bar yMin] + [$bar yMax]) / 2.0}]] \
+                    [$net getName]]
+            }
+        }
+    }
+}
+puts "macro supply bars: $bars checked, $bars_open meet no via"
 
 # pins on their interface's edge, and no layer above the top one
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
