@@ -791,7 +791,10 @@ Floorplan
 The top is a rectangle of about 1.3:1. The four slices are 1:2 rectangles
 (width to height) at 53% utilization. Utilization is the figure that
 initialize_floorplan -utilization and report_design_area give: the area of
-every instance, macros included, over the core area.
+every instance, macros included, over the core area. The 53% holds at
+placement, where the floorplan check reads this figure on the placed slice and
+fails when it lies more than 2 points from 53%. The clock tree and the repair
+buffers added after placement raise it.
 
 .. list-table::
    :header-rows: 1
@@ -846,12 +849,43 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 Power grid and clock tree
 =========================
 
-A slice has M1 and M2 rails along the cell rows, M5 straps on a 5.4 um pitch
-and M6 straps, and its supply pins are on M6. A macro takes its current
-through its M4 supply bars, so each macro has M5 straps of its own that meet
-every bar: 0.72 um apart over the 128x64 macros and 2.7 um apart over the
-64x256 macros. The central channel keeps the core pitch, which leaves its M5
-tracks to the soft signals. The top adds M7 straps across the die, joined to the
+A slice has M1 and M2 rails along the cell rows, M5 straps in pairs and M6
+straps, and its supply pins are on M6. A pair is a VSS and a VDD strap, each
+0.12 um wide and 0.072 um apart. A macro takes its current through its M4
+supply bars, so each macro has M5 straps of its own that meet every bar:
+0.72 um apart over the 128x64 macros and 2.7 um apart over the 64x256 macros.
+The central channel keeps the core pitch, which leaves its M5 tracks to the
+soft signals.
+
+The rails end 1.0 um from each macro, at the edge of its halo, and a rail is
+fed only where a pair crosses it. The core pairs stand on a 5.4 um pitch and
+are laid from a pair 0.2 um inside the west halo edge of the soft channel. The
+channel is 22.436 um wide between its halo edges, four pitches and 0.836 um,
+so a pair also stands 0.32 um inside its east halo edge. Any other rail end at
+the side of a macro or at the east edge of the die that lies further than
+1.0 um from a core pair gets a pair of its own, 0.2 um inside the end. A pair
+at the side of a macro runs over the rows beside that macro only and takes no
+M5 track elsewhere.
+The west edge of the die gets no pair of its own. The pitch places the first
+core pair 34.45 - 6 x 5.4 = 2.05 um from it.
+
+The end of a rail beyond its last pair is fed from one side only, and the drop
+at its tip grows with the square of that dead length. The rails are 0.018 um
+wide, so at the sheet resistances that sign-off uses (1.268 ohm per square on
+M1 and 0.832 on M2) they have about 70 and 46 ohm per um, or about 28 ohm per
+um together. With a current of i per um of rail and a resistance of r per um,
+a dead end of length L drops r i L^2 / 2 at its tip, while the middle of a rail
+between two pairs a pitch P apart drops r i P^2 / 8. A dead end shorter than
+P / 2 = 2.7 um therefore drops less than the middle of a span. In run
+slice-route2, whose core pairs were laid from the die edge, the rows at the
+west edge of the soft channel had a dead end of 3.85 um, twice the mid-span
+drop, and read 0.93% on VDD against the slice's 0.4%. The longest dead end
+that remains lies at the west edge of the die, in the rows of the north band
+and of the south part: 2.05 um to the VSS strap of the first pair and 2.24 um
+to its VDD strap, or 0.58 and 0.69 times the mid-span drop. Every other dead
+end is at most 1.0 um long.
+
+The top adds M7 straps across the die, joined to the
 slices' M6 pins by a macro grid, and an M8 and M9 mesh. VDD and VSS bumps each
 lie on a 50 um pitch, with the VSS array offset by 25 um in x and in y. A bump
 is a 16 um square pad, and its feed points are the M9 straps under it. Over the
@@ -879,7 +913,8 @@ Sizes and margins
        (0.054 um sites, 0.27 um rows) the core is 90.936 x 181.98 um, and
        with one row above and below it for the outer rails the die is
        90.936 x 182.52 um, or 16,598 um2 against the goal of 17,500 um2.
-       The placed slice is at 54.0% by the same figure.
+       The placed slice of run slice-route2 read 54.0% by the same figure.
+       The final database of run slice-route3 reads N%.
    * - slice width
      - Two columns of 64x256 macros, each 33.25 um wide, leave a central
        channel of 24.44 um. The flow keeps the channel at 22 um at least,
