@@ -40,7 +40,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $core_strap_pitch_um \
     -offset $core_strap_offset
 
-# Other rail ends (the syndrome macros' sides and the die's east edge) that lie further than
+# Other rail ends (the syndrome macros' sides and the die's edges) that lie further than
 # edge_strap_reach_um from the nearest core pair get a pair of their own, edge_strap_inset_um
 # inside the end. Such a pair serves only the rows beside its macro, so it is cut back to them
 # after the grid is built and takes no M5 track elsewhere.
@@ -50,7 +50,7 @@ for {set x [expr {$core_x0 + $core_strap_offset - $strap_width / 2}]} {$x < $cor
     {set x [expr {$x + $core_strap_pitch_um}]} {
     lappend core_pairs $x
 }
-set rail_ends [list [list $core_x1 -1 $core_y0 $core_y1]]
+set rail_ends [list [list $core_x0 1 $core_y0 $core_y1] [list $core_x1 -1 $core_y0 $core_y1]]
 foreach inst [$pdn_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
