@@ -862,12 +862,12 @@ fed only where a pair crosses it. The core pairs stand on a 5.4 um pitch and
 are laid from a pair 0.2 um inside the west halo edge of the soft channel. The
 channel is 22.436 um wide between its halo edges, four pitches and 0.836 um,
 so a pair also stands 0.32 um inside its east halo edge. Any other rail end at
-the side of a macro or at the east edge of the die that lies further than
-1.0 um from a core pair gets a pair of its own, 0.2 um inside the end. A pair
-at the side of a macro runs over the rows beside that macro only and takes no
-M5 track elsewhere.
-The west edge of the die gets no pair of its own. The pitch places the first
-core pair 34.45 - 6 x 5.4 = 2.05 um from it.
+the side of a macro or at an edge of the die that lies further than 1.0 um
+from a core pair gets a pair of its own, 0.2 um inside the end. The pitch
+places the first core pair 34.45 - 6 x 5.4 = 2.05 um from the west edge of the
+die, so that edge and the east edge (2.17 um) have such pairs over the whole
+height. A pair at the side of a macro runs over the rows beside that macro
+only and takes no M5 track elsewhere.
 
 The end of a rail beyond its last pair is fed from one side only, and the drop
 at its tip grows with the square of that dead length. The rails are 0.018 um
@@ -879,11 +879,8 @@ between two pairs a pitch P apart drops r i P^2 / 8. A dead end shorter than
 P / 2 = 2.7 um therefore drops less than the middle of a span. In run
 slice-route2, whose core pairs were laid from the die edge, the rows at the
 west edge of the soft channel had a dead end of 3.85 um, twice the mid-span
-drop, and read 0.93% on VDD against the slice's 0.4%. The longest dead end
-that remains lies at the west edge of the die, in the rows of the north band
-and of the south part: 2.05 um to the VSS strap of the first pair and 2.24 um
-to its VDD strap, or 0.58 and 0.69 times the mid-span drop. Every other dead
-end is at most 1.0 um long.
+drop, and read 0.93% on VDD against the slice's 0.4%. No dead end is now
+longer than 1.0 um, which is under a seventh of the mid-span drop.
 
 The top adds M7 straps across the die, joined to the
 slices' M6 pins by a macro grid, and an M8 and M9 mesh. VDD and VSS bumps each
