@@ -17,9 +17,8 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
-# The markers are written after every iteration, so that a slow route can be read while it runs.
-# The router keeps to the signal layers, above which the top's M8 and M9 carry its power mesh.
-detailed_route -top_routing_layer [lindex $signal_layers end] \
+# the markers after every iteration, to read a slow route while it runs
+detailed_route \
     -output_drc $build/8_route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1
 stage_time detailed_route $start
 

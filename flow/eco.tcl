@@ -141,8 +141,7 @@ if {[info exists eco_routed_repair] && $eco_routed_repair} {
     # The route's own error is caught rather than its log read. Run inside with_output_to_variable,
     # the router wrote no report and left the 56 nets that the repairs touched open.
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -top_routing_layer [lindex $signal_layers end] -output_drc $build/8_eco_drc.rpt \
-                -save_guide_updates -verbose 1} message]} {
+        if {![catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
             break
         }
         if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
