@@ -843,7 +843,9 @@ syndrome logic. Macros are placed R0 or MY only. The kit
 macros have their pins on their own west edge, so the west column of a slice is
 placed MY, and the east column and the two buffers at the top are placed R0.
 
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+Slices route on M1 to M6 and the top on M1 to M8. Over a slice the top has
+M7 (vertical) and M8 (horizontal) only, and M8 takes the nets that cross a
+slice between the power mesh's straps. M9 carries power only.
 
 
 Power grid and clock tree

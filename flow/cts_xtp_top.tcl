@@ -67,56 +67,6 @@ proc iterm_name {term} {
     return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
 
-# The soft exchange port's copy of the owner register is placed beside the tracker's, where its
-# next state is formed, and the whole wire to the north was on the register's output. The
-# register and the buffers and inverters behind it are moved halfway to the logic that they
-# feed, which shares the wire between the next state and the output. Moved all the way, the
-# next state missed by 108 ps. Scan inputs do not count as loads.
-proc fanout_cone {inst} {
-    set moved [list $inst]
-    set ends {}
-    set front [list $inst]
-    while {[llength $front]} {
-        set next {}
-        foreach driver $front {
-            foreach output [$driver getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach term [[$output getNet] getITerms] {
-                    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SI"} continue
-                    set load [$term getInst]
-                    if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] && $load ni $moved} {
-                        lappend moved $load
-                        lappend next $load
-                    } elseif {$load ni $moved} {
-                        lappend ends $load
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return [list $moved $ends]
-}
-
-foreach inst [$block getInsts] {
-    if {![string match u_soft_port.owner_* [$inst getName]]} continue
-    lassign [fanout_cone $inst] moved ends
-    set x 0
-    set y 0
-    foreach load $ends {
-        lassign [$load getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    lassign [$inst getLocation] from_x from_y
-    set to_x [expr {$from_x + 0.5 * ($x / [llength $ends] - $from_x)}]
-    set to_y [expr {$from_y + 0.5 * ($y / [llength $ends] - $from_y)}]
-    foreach cell $moved {
-        $cell setLocation [expr {round($to_x)}] [expr {round($to_y)}]
-    }
-    puts "clock: [$inst getName] and [expr {[llength $moved] - 1}] buffers moved to [llength $ends] loads"
-}
-detailed_placement
 
 set clk [$block findNet clk]
 set port [$block findBTerm clk]

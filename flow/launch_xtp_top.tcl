@@ -84,3 +84,92 @@ for {set index 0} {$index < [llength $slices]} {incr index} {
     }
 }
 puts "soft launch registers: $launched fixed above their slices at y [expr {$launch_y / double($dbu)}] um"
+
+# A soft exchange output whose register the placer left further from its pin than the north
+# strip allows (the register behind sx_llr_ready lay 54.9 um away in run top-outline, pulled
+# south by its next-state logic) gets that register moved under its pin; the next legalization
+# puts it on a free site there.
+proc port_driver_register {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *DF* $master]} { return $inst }
+        if {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [port_driver_register [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return ""
+}
+set core_top [[$block getCoreArea] yMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match sx_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set inst [port_driver_register [$bterm getNet] 4]
+    if {$inst eq "" || [$inst isFixed]} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {(abs($pin_x - ([$box xMin] + [$box xMax]) / 2) + abs([$pin yMin] - [$box yMax])) / double($dbu)}]
+    if {$distance <= $north_strip_max_um - 10.0} continue
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [expr {$core_top - 4 * $row_height_dbu}]
+    puts [format "port register %s moved under %s from %.1f um away" [$inst getName] [$bterm getName] $distance]
+    incr moved
+}
+puts "port registers moved under their pins: $moved"
+
+# The soft port's copies of the owner register, with the gates of their own hold loop, go beside
+# the tracker's owner register, where their next state is formed. The placer pulled owner_valid
+# into the north strip among its loads while its next-state gates stayed south, and that loop
+# crossed the slice row three times (-180.9 ps at global route).
+proc logic_cone {inst forward depth} {
+    set found {}
+    set front [list $inst]
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach cell $front {
+            foreach term [$cell getITerms] {
+                if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+                if {$forward ? ![$term isOutputSignal] : ![$term isInputSignal]} continue
+                if {[[$term getMTerm] getName] in {CLK SI SE}} continue
+                set net [$term getNet]
+                set others [expr {$forward ? [$net getITerms] : [list [$net getFirstOutput]]}]
+                foreach other $others {
+                    if {$other eq "NULL" || $other eq $term} continue
+                    if {$forward && ![$other isInputSignal]} continue
+                    set neighbour [$other getInst]
+                    if {[[$neighbour getMaster] isBlock] || [string match *DF* [[$neighbour getMaster] getName]]} continue
+                    if {$neighbour ni $found} {
+                        lappend found $neighbour
+                        lappend next $neighbour
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+set tracker_owner [$block findInst {u_tracker.owner_valid$_SDFFE_PN0P_}]
+if {$tracker_owner eq "NULL"} {
+    error "no tracker owner register"
+}
+lassign [$tracker_owner getLocation] owner_x owner_y
+set loop_cells 0
+foreach inst [$block getInsts] {
+    if {![string match {u_soft_port.owner_*} [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} continue
+    set backward [logic_cone $inst 0 8]
+    set loop {}
+    foreach cell [logic_cone $inst 1 8] {
+        if {$cell in $backward} { lappend loop $cell }
+    }
+    foreach cell [concat [list $inst] $loop] {
+        $cell setLocation $owner_x $owner_y
+    }
+    incr loop_cells [llength $loop]
+    puts "owner copy [$inst getName] and [llength $loop] loop cells moved beside the tracker's owner register"
+}

@@ -44,8 +44,8 @@ set scan_initial_place_only 1
 
 # placement
 set place_density 0.55
-set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set signal_layers {M2 M8}
+set clock_layers {M4 M8}
 
 # clock tree and routing
 set clock_wire_layer M5
@@ -56,7 +56,11 @@ set clock_delay_limit 16
 set clock_balance_ps 10
 set hold_margin_ps 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
-set route_adjustments {M2-M4 0.15 M5-M7 0.05}
+set route_adjustments {M2-M4 0.15 M5-M8 0.05}
+
+# routed ECO
+set eco_routed_repair 1
+set eco_slew_margin 10
 
 # run
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
