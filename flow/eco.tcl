@@ -138,13 +138,21 @@ if {[info exists eco_routed_repair] && $eco_routed_repair} {
 
     # The router can stop on a pin without an access point (DRT-1231) on a net that the repairs
     # did not touch. The nets of that pin's cell then lose their wires and the route runs again.
-    # The route's own error is caught rather than its log read. Run inside with_output_to_variable,
-    # the router wrote no report and left the 56 nets that the repairs touched open.
+    # The error names no pin, so the router's output is copied to a file and the pin read there.
+    # Run inside with_output_to_variable, the router wrote no report and left the 56 nets that
+    # the repairs touched open.
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]} {
+        set route_log $build/8_eco_route_$attempt.txt
+        utl::teeFileBegin $route_log
+        set failed [catch {detailed_route -output_drc $build/8_eco_drc.rpt -save_guide_updates -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
             break
         }
-        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
             error "eco: detailed route stopped: $message"
         }
         if {$attempt == 3} {
