@@ -160,6 +160,7 @@ if {$tracker_owner eq "NULL"} {
 }
 lassign [$tracker_owner getLocation] owner_x owner_y
 set loop_cells 0
+set clones 0
 foreach inst [$block getInsts] {
     if {![string match {u_soft_port.owner_*} [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} continue
     set backward [logic_cone $inst 0 8]
@@ -167,9 +168,46 @@ foreach inst [$block getInsts] {
     foreach cell [logic_cone $inst 1 8] {
         if {$cell in $backward} { lappend loop $cell }
     }
+
+    # A loop gate that also feeds logic outside the loop keeps a clone where it stood, which
+    # takes those loads. Moved alone, it took the north strip's use of the same term south and
+    # back north again. The loop is walked from the register, so a clone's driver is cloned first.
+    set clone_of {}
+    foreach cell $loop {
+        set output [lindex [lmap term [$cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        set outside {}
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ni $loop && [$load getInst] ne $inst} { lappend outside $load }
+        }
+        if {![llength $outside]} continue
+        set name "[$cell getName]_north"
+        set clone [odb::dbInst_create $block [$cell getMaster] $name]
+        lassign [$cell getLocation] cell_x cell_y
+        $clone setLocation $cell_x $cell_y
+        $clone setPlacementStatus PLACED
+        foreach term [$cell getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            set net [$term getNet]
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [dict exists $clone_of [[$driver getInst] getName]]} {
+                set net [dict get $clone_of [[$driver getInst] getName]]
+            }
+            [$clone findITerm [[$term getMTerm] getName]] connect $net
+        }
+        set clone_net [odb::dbNet_create $block "${name}_net"]
+        [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+        foreach load $outside {
+            $load disconnect
+            $load connect $clone_net
+        }
+        dict set clone_of [$cell getName] $clone_net
+        incr clones
+    }
     foreach cell [concat [list $inst] $loop] {
         $cell setLocation $owner_x $owner_y
     }
     incr loop_cells [llength $loop]
     puts "owner copy [$inst getName] and [llength $loop] loop cells moved beside the tracker's owner register"
 }
+puts "owner copies: $loop_cells loop cells moved, $clones cloned for their other loads"
+global_connect

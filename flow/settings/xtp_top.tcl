@@ -56,7 +56,9 @@ set clock_delay_limit 16
 set clock_balance_ps 10
 set hold_margin_ps 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
-set route_adjustments {M2-M4 0.15 M5-M8 0.05}
+# M2 and M3 take most of the router's markers on the top (12,022 after the first iteration of a
+# trial, 9,600 of them on M2 and M3), while its upper layers stay nearly empty
+set route_adjustments {M2 0.45 M3 0.3 M4 0.15 M5-M8 0.05}
 
 # routed ECO
 set eco_routed_repair 1
