@@ -117,6 +117,25 @@
       settle();
     endtask
 
+    // a dropped sector on the stream ahead waits for the other stream, so that
+    // some of its beats leave the port from the skid buffer
+    task held_drop_case(int ahead, int slot, int offset);
+      group_data gd;
+      longint since;
+      reg_write(REG_MEMBERS0 + 8'(slot), 32'h003);
+      gd = make_group(2);
+      since = edge_count;
+      queue_sector(ahead, slot, 12, 0, new_codeword());
+      queue_sector(ahead, slot, 1, 0, gd.member[1]);
+      queue_sector(1 - ahead, slot, 0, 0, gd.member[0], offset);
+      wait_hard_idle();
+      if (span_max(0, since) != WORDS + offset)
+        fail($sformatf("held drop case not reached: the longest sector took %0d cycles, expected %0d",
+                       span_max(0, since), WORDS + offset));
+      settle();
+      check_registers();
+    endtask
+
     task test_hard();
       group_data gd[8];
       group_data ga;
@@ -153,6 +172,10 @@
       boundary_case(0, 2, 3);
       boundary_case(1, 3, 2);
       check_registers();
+
+      // dropped beats held behind the other stream
+      held_drop_case(1, 1, 5);
+      held_drop_case(0, 2, 9);
 
       // paired declarations
       reg_write(REG_MEMBERS0, 32'h00F);
