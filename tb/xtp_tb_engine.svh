@@ -139,6 +139,7 @@
   rb_capture rb_current;
   int rb_count;
   rb_capture rb_sectors[$];
+  int rb_order[$];
   int rb_sector_count;
   int rb_words_total;
 
@@ -413,6 +414,7 @@
       rb_current.first_edge = edge_count;
       rb_current.stalled = rb_stall_seen;
       rb_count = 0;
+      rb_order.push_back(rb_group_prev);
       ev = '{default: 0};
       ev.kind = EV_RB_START;
       ev.group = rb_group_prev;

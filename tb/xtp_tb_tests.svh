@@ -444,6 +444,49 @@
       wait_rebuilds();
     endtask
 
+    // slots 1 and 3 wait behind full buffers after the start of slot 0, and are
+    // started round-robin from the slot after it. rb_ready stays random while
+    // they drain, so that this case judges the order of the sectors alone.
+    task rebuild_order_case();
+      group_data gd[4];
+      int wanted[$];
+      rb_mode = RB_HOLD;
+      for (int g = 0; g < 4; g++) begin
+        reg_write(REG_MEMBERS0 + 8'(g), 32'h003);
+        gd[g] = make_group(2);
+      end
+      queue_sector(0, 2, 0, 0, gd[2].member[0]);
+      queue_sector(1, 2, 1, 1, gd[2].member[1]);
+      wait_hard_idle();
+      wait_cycles(40);
+      wait_events();
+      bench_event(EV_REBUILD_START, 2);
+      queue_sector(0, 0, 0, 0, gd[0].member[0]);
+      queue_sector(1, 0, 1, 1, gd[0].member[1]);
+      wait_hard_idle();
+      wait_cycles(400);
+      wait_events();
+      bench_event(EV_REBUILD_START, 0);
+      queue_sector(0, 1, 0, 0, gd[1].member[0]);
+      queue_sector(1, 1, 1, 1, gd[1].member[1]);
+      queue_sector(0, 3, 0, 0, gd[3].member[0]);
+      queue_sector(1, 3, 1, 1, gd[3].member[1]);
+      wait_hard_idle();
+      wait_cycles(40);
+      wait_events();
+      bench_event(EV_REBUILD_HOLD, 1);
+      bench_event(EV_REBUILD_HOLD, 3);
+      rb_order.delete();
+      rb_mode = RB_RANDOM;
+      rb_ready_percent = 80;
+      wait_rebuilds();
+      rb_mode = RB_ALWAYS;
+      wanted = '{2, 0, 1, 3};
+      if (rb_order != wanted)
+        fail($sformatf("rebuilt sectors came for slots %p, expected %p", rb_order, wanted));
+      check_registers();
+    endtask
+
     task test_recover();
       group_data ga;
       group_data gb;
@@ -582,6 +625,9 @@
       wait_rebuilds();
       settle();
       check_registers();
+
+      // rebuild order
+      rebuild_order_case();
 
       // both members recovered
       reg_write(REG_MEMBERS1, 32'h00F);
