@@ -219,6 +219,28 @@
       check_registers();
 
       nonzero_map_sweep();
+
+      // second rebuild started in the middle of a drain
+      fill_during_drain_case(300);
+      fill_during_drain_case(301);
+    endtask
+
+    // the second group completes while the first one's rebuilt sector drains,
+    // so that its fill starts in the middle of the drain. two delays one cycle
+    // apart give both phases of the fill's writes against the drain's reads.
+    task fill_during_drain_case(int delay);
+      group_data first;
+      group_data second;
+      reg_write(REG_MEMBERS0, 32'h003);
+      reg_write(REG_MEMBERS1, 32'h003);
+      first = make_group(2);
+      second = make_group(2);
+      queue_pairs(0, first, 9'b000000010);
+      queue_sector(0, 1, 0, 0, second.member[0], delay);
+      queue_sector(1, 1, 1, 1, second.member[1], delay);
+      settle();
+      wait_rebuilds();
+      check_registers();
     endtask
 
     // every bit of every slot's nonzero-word map, each in a group whose only
