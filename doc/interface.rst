@@ -439,8 +439,9 @@ A rebuilt sector is sent as 256 words of 128 bits, word 0 first, all with the
 slot's number on rb_group and the same rb_crc_ok. rb_last marks word 255.
 Sectors never interleave, and when the next sector is ready it follows without a
 gap. rb_ready may be held low at any time. The word on the port is then held,
-and once both buffers are full the rebuild unit waits. When several groups are
-rebuilt, the order of their sectors is free.
+and once both buffers are full the rebuild unit waits. When several groups wait
+for their rebuild, they are started round-robin by slot, starting after the
+slot last started (slot 0 after reset), and their sectors follow in that order.
 
 
 Register port
@@ -729,6 +730,8 @@ order is correct.
 
    * - Case
      - Outcome
+   * - Several groups waiting for the rebuild
+     - They are started round-robin, starting after the last slot started.
    * - A recovered sector while its group waits for the rebuild
      - The slot returns to OPEN and is judged again after the last write. With
        no failed member left, it takes the zero check and nothing is rebuilt.

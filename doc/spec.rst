@@ -545,9 +545,10 @@ on the same edge, because the tracker lies south of the slice row.
 **Rebuild scheduling.** The tracker starts the rebuild of a slot in REBUILD when
 the rebuild unit is idle and has a free buffer. It passes the slot's
 written-word count with the start, since every sector writes its words in
-order from word 0, so the words written are always 0 to count - 1. When several slots wait, the order in which
-they are started is free. The slot becomes FREE when its last syndrome word has
-been read.
+order from word 0, so the words written are always 0 to count - 1. When
+several slots wait, they are started round-robin, starting after the last slot
+started. After reset the first is slot 0. The slot becomes FREE when its last
+syndrome word has been read.
 
 **Close.** A write of CLOSE frees the named slots at once and releases the soft
 state if one of them owns it. A stream in the middle of a sector of a closed
