@@ -437,11 +437,14 @@ Rebuilt sectors
 
 A rebuilt sector is sent as 256 words of 128 bits, word 0 first, all with the
 slot's number on rb_group and the same rb_crc_ok. rb_last marks word 255.
-Sectors never interleave, and when the next sector is ready it follows without a
-gap. rb_ready may be held low at any time. The word on the port is then held,
-and once both buffers are full the rebuild unit waits. When several groups wait
-for their rebuild, they are started round-robin by slot, starting after the
-slot last started (slot 0 after reset), and their sectors follow in that order.
+Sectors never interleave, and when the next sector is ready it follows without
+a gap. rb_ready may be held low at any time. The word on the port is then held,
+and once both buffers are full the rebuild unit waits. With rb_ready high,
+rb_valid stays high through a sector. After rb_ready has been held low,
+rb_valid can fall for one cycle later in that sector or in the next one. When
+several groups wait for their rebuild, they are started round-robin by slot,
+starting after the slot last started (slot 0 after reset), and their sectors
+follow in that order.
 
 
 Register port

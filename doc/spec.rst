@@ -585,6 +585,18 @@ a few cycles between sectors. With a buffer free, the first word of a rebuilt
 sector follows the last write of the sector that completed the group by the
 256 cycles of the read and a few cycles of pipeline.
 
+Even buffer words are held in macro 0 and odd ones in macro 1. The fill writes
+each returned syndrome word into macro 0 in the cycle after its rd_data and
+into macro 1 a cycle later, and a drain read waits for a cycle in which the
+fill does not write its macro. The output register and a skid buffer of two
+words behind it hold no spare word, so a drain read that waits while rb_ready
+is high shows as a cycle with rb_valid low. When a read starts while the
+drain's next word is odd, its first request therefore goes out one cycle late,
+and the fill and a running drain then use the two macros in turn. A drain that
+starts while a fill runs can wait once before its first word. After rb_ready
+has been held low while a fill runs, the drain can wait once more when it goes
+on, and rb_valid can then fall for one cycle, in that sector or the next.
+
 Register port crossing
 ----------------------
 
@@ -1059,3 +1071,14 @@ that gives the reason names the change.
        beat passed through it. After the change +test=soft passes and the
        workload's 896 extrinsic beats all come back in 7 edges, with
        extrinsic_sector_cycles 128 and soft_sector_cycles 255.
+   * - A rebuild read that starts while the drain's next word is odd sends its
+       first request one cycle late.
+     - The bench run +test=hard failed with "rb_valid low inside a rebuilt
+       sector that rb_ready never held, after word 171". The next group's fill
+       started in the middle of a drain, its first write took the macro that
+       the drain was about to read, and the drain waited a cycle with no spare
+       word behind the output register, so rb_valid fell for one cycle inside
+       the sector with rb_ready high. A third skid buffer word with the drain
+       one word further ahead gave the same failure on its own, because with
+       rb_ready high the drain never gets ahead of the port, and it adds 136
+       flip-flops. After the change all eleven bench runs pass.

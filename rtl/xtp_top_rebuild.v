@@ -85,6 +85,7 @@ assign start_ready = logic_rst_n & ~reader_busy_q & ~checked_q[fill_half_q];
 
 wire start_take = start_valid & start_ready;
 wire issue = reader_busy_q & ~reader_gap_q;
+wire drain_next_odd;
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -95,7 +96,7 @@ always @(posedge clk) begin
         slice_rd_valid_q <= 1'b0;
         read_done_q <= 1'b0;
     end else begin
-        reader_gap_q <= issue;
+        reader_gap_q <= issue | (start_take & drain_next_odd);
         slice_rd_valid_q <= issue;
         read_done_q <= issue & (issue_word_q == 7'd127);
         if (issue)
@@ -294,6 +295,13 @@ wire [2:0] words_held = {1'b0, fifo_count_q} + {2'b00, out_valid_q} + {2'b00, is
 // a write of the fill takes the macro in its cycle and the read waits
 wire drain_conflict = drain_word_q[0] ? write_high_q : write_low_q;
 wire drain_issue = checked_q[drain_half_q] & (words_held <= 3'd2) & ~drain_conflict;
+
+// a fill writes macro 0 five cycles after each of its reads and macro 1 a cycle
+// later, and a running drain reads the two macros in turn. a fill that starts
+// while the drain's next word is odd issues its first read a cycle late, which
+// puts its writes out of the drain's way, because the output path holds no
+// spare word to cover a drain read that waits.
+assign drain_next_odd = drain_word_q[0] ^ drain_issue;
 
 always @(posedge clk) begin
     if (!logic_rst_n) begin
