@@ -117,6 +117,25 @@
       settle();
     endtask
 
+    // a dropped sector on the stream ahead waits for the other stream, so that
+    // some of its beats leave the port from the skid buffer
+    task held_drop_case(int ahead, int slot, int offset);
+      group_data gd;
+      longint since;
+      reg_write(REG_MEMBERS0 + 8'(slot), 32'h003);
+      gd = make_group(2);
+      since = edge_count;
+      queue_sector(ahead, slot, 12, 0, new_codeword());
+      queue_sector(ahead, slot, 1, 0, gd.member[1]);
+      queue_sector(1 - ahead, slot, 0, 0, gd.member[0], offset);
+      wait_hard_idle();
+      if (span_max(0, since) != WORDS + offset)
+        fail($sformatf("held drop case not reached: the longest sector took %0d cycles, expected %0d",
+                       span_max(0, since), WORDS + offset));
+      settle();
+      check_registers();
+    endtask
+
     task test_hard();
       group_data gd[8];
       group_data ga;
@@ -153,6 +172,10 @@
       boundary_case(0, 2, 3);
       boundary_case(1, 3, 2);
       check_registers();
+
+      // dropped beats held behind the other stream
+      held_drop_case(1, 1, 5);
+      held_drop_case(0, 2, 9);
 
       // paired declarations
       reg_write(REG_MEMBERS0, 32'h00F);
@@ -196,6 +219,28 @@
       check_registers();
 
       nonzero_map_sweep();
+
+      // second rebuild started in the middle of a drain
+      fill_during_drain_case(300);
+      fill_during_drain_case(301);
+    endtask
+
+    // the second group completes while the first one's rebuilt sector drains,
+    // so that its fill starts in the middle of the drain. two delays one cycle
+    // apart give both phases of the fill's writes against the drain's reads.
+    task fill_during_drain_case(int delay);
+      group_data first;
+      group_data second;
+      reg_write(REG_MEMBERS0, 32'h003);
+      reg_write(REG_MEMBERS1, 32'h003);
+      first = make_group(2);
+      second = make_group(2);
+      queue_pairs(0, first, 9'b000000010);
+      queue_sector(0, 1, 0, 0, second.member[0], delay);
+      queue_sector(1, 1, 1, 1, second.member[1], delay);
+      settle();
+      wait_rebuilds();
+      check_registers();
     endtask
 
     // every bit of every slot's nonzero-word map, each in a group whose only
@@ -421,6 +466,49 @@
       wait_rebuilds();
     endtask
 
+    // slots 1 and 3 wait behind full buffers after the start of slot 0, and are
+    // started round-robin from the slot after it. rb_ready stays random while
+    // they drain, so that this case judges the order of the sectors alone.
+    task rebuild_order_case();
+      group_data gd[4];
+      int wanted[$];
+      rb_mode = RB_HOLD;
+      for (int g = 0; g < 4; g++) begin
+        reg_write(REG_MEMBERS0 + 8'(g), 32'h003);
+        gd[g] = make_group(2);
+      end
+      queue_sector(0, 2, 0, 0, gd[2].member[0]);
+      queue_sector(1, 2, 1, 1, gd[2].member[1]);
+      wait_hard_idle();
+      wait_cycles(40);
+      wait_events();
+      bench_event(EV_REBUILD_START, 2);
+      queue_sector(0, 0, 0, 0, gd[0].member[0]);
+      queue_sector(1, 0, 1, 1, gd[0].member[1]);
+      wait_hard_idle();
+      wait_cycles(400);
+      wait_events();
+      bench_event(EV_REBUILD_START, 0);
+      queue_sector(0, 1, 0, 0, gd[1].member[0]);
+      queue_sector(1, 1, 1, 1, gd[1].member[1]);
+      queue_sector(0, 3, 0, 0, gd[3].member[0]);
+      queue_sector(1, 3, 1, 1, gd[3].member[1]);
+      wait_hard_idle();
+      wait_cycles(40);
+      wait_events();
+      bench_event(EV_REBUILD_HOLD, 1);
+      bench_event(EV_REBUILD_HOLD, 3);
+      rb_order.delete();
+      rb_mode = RB_RANDOM;
+      rb_ready_percent = 80;
+      wait_rebuilds();
+      rb_mode = RB_ALWAYS;
+      wanted = '{2, 0, 1, 3};
+      if (rb_order != wanted)
+        fail($sformatf("rebuilt sectors came for slots %p, expected %p", rb_order, wanted));
+      check_registers();
+    endtask
+
     task test_recover();
       group_data ga;
       group_data gb;
@@ -559,6 +647,9 @@
       wait_rebuilds();
       settle();
       check_registers();
+
+      // rebuild order
+      rebuild_order_case();
 
       // both members recovered
       reg_write(REG_MEMBERS1, 32'h00F);
