@@ -76,6 +76,35 @@ foreach end $rail_ends {
     add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
         -pitch $core_strap_pitch_um -offset [expr {$start - $core_x0 + $strap_width / 2}] -number_of_straps 1
 }
+# The syndrome channels hold the leaf buffers of the syndrome flops' clock, the slice's densest
+# current (0.42% on VSS at clkbuf_leaf_3_clk, 1.5 um from a pair, in run slice-route3). Between
+# two facing 128x64 macros the pairs therefore stand at half the core pitch: one more pair goes
+# midway between each two neighbouring pairs in the channel, over the macros' rows only.
+set syndrome_sides {}
+foreach inst [$pdn_block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    lappend syndrome_sides [list [expr {[$box xMin] / double($pdn_dbu) - $macro_halo_um}] \
+        [expr {[$box xMax] / double($pdn_dbu) + $macro_halo_um}] \
+        [expr {[$box yMin] / double($pdn_dbu) - $macro_halo_um}] [expr {[$box yMax] / double($pdn_dbu) + $macro_halo_um}]]
+}
+set syndrome_sides [lsort -real -index 0 $syndrome_sides]
+foreach {west east} $syndrome_sides {
+    lassign $west - channel_left bottom top
+    set channel_right [lindex $east 0]
+    set inside {}
+    foreach x [concat $core_pairs [lmap pair $edge_pairs {lindex $pair 0}]] {
+        if {$x >= $channel_left && $x + $strap_pair <= $channel_right} { lappend inside $x }
+    }
+    set inside [lsort -real -unique $inside]
+    foreach left [lrange $inside 0 end-1] right [lrange $inside 1 end] {
+        set start [expr {($left + $right) / 2.0}]
+        lappend edge_pairs [list $start $bottom $top]
+        puts [format "syndrome channel %.2f to %.2f um: pair at %.3f um" $channel_left $channel_right $start]
+        add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+            -pitch $core_strap_pitch_um -offset [expr {$start - $core_x0 + $strap_width / 2}] -number_of_straps 1
+    }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,118 @@
+=====================================
+xtp_top nets across the slice row
+=====================================
+
+Run top-outline left 640 global-route overflows, 639 of them on three nets
+that cross a slice, and -97.6 ps at the soft port's owner copy. These trials
+took the top of commit 6b3e561 (with the flow changes below added one at a
+time) to global route on the slice of run slice-route2, whose outline and
+pins the slice of run slice-route3 keeps. They ran at NUM_THREADS = 6 or 4 on
+a machine shared with the slice's route, so their stage times are not the
+flow's.
+
+Overflow over the slices
+========================
+
+The top routed on M2 to M7. Over a slice only M7, which is vertical, is free,
+so a net from one channel to another at mid-height had no horizontal layer.
+M8 is now a signal layer of the top as well, between the mesh's straps
+(1.6 um of each 7.14 um per net). Global route of trial top-m8::
+
+   Total         12417580        743784            5.99%             0 /  0 /  0
+
+No overflow, against 640 in run top-outline. M8 takes 8,110 of the 743,784
+units of demand.
+
+Owner copy
+==========
+
+Without the tree stage's move of the owner copy, the worst path at global
+route (-180.9 ps) was the copy's own hold loop. The placer had put
+u_soft_port.owner_valid in the north strip among its loads and the next-state
+gates beside the tracker, so the path crossed the row three times::
+
+   logic_rst_n$_DFF_P_            (137.8,  92.1)   south
+   wire9324                       (107.7, 177.9)   channel
+   _35689_ NOR2 (owner & reset)   (153.0, 302.1)   north
+   wire9273                       (107.7, 233.0)   channel
+   _39970_ OAI21 (grant, hold)    (136.4, 113.7)   south
+   wire9254                       (107.7, 186.6)   channel
+   u_soft_port.owner_valid        (151.4, 301.1)   north   -180.9 ps
+
+After placement, flow/launch_xtp_top.tcl now puts each owner copy and the
+gates on its own Q-to-D loop beside the tracker's owner register. Moving the
+gates alone (trial top-owner-move) sent the north strip's use of the same
+term south and back (-126.4 ps after the tree, at soft_next_beat). A loop
+gate that also feeds logic outside the loop therefore keeps a clone in its
+place for those loads (trial top-owner-clone: 13 loop gates moved, 5 cloned).
+
+Trial and results
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - After the tree: setup / hold (ps)
+     - Global route: setup / TNS / hold (ps)
+     - Overflow
+   * - top-outline (M2 to M7, copy moved halfway)
+     - -41.4 / +8.2
+     - -97.6 / -2,366.9 / -24.8
+     - 640
+   * - top-m8 (M8 open, no move)
+     - -137.4 / +7.9
+     - -180.9 / -339.8 / -48.0
+     - 0
+   * - top-owner-move (loop moved, not cloned)
+     - -126.4 / +7.8
+     - -168.4 / -1,575.9 / -69.7
+     - 0
+   * - top-owner-clone
+     - -7.1 / +7.8
+     - -49.8 / -202.6 / -69.7
+     - 0
+   * - top-adjust (as top-owner-clone, M2 0.45 and M3 0.3)
+     - the same tree
+     - -55.5 / -614.3 / -35.5
+     - 0
+
+At global route of top-owner-clone the worst paths are::
+
+   u_soft_launch3.syn_zero_q$_DFF_P_/D             -49.8  tracker to the launch row, one crossing
+   u_rebuild.out_select[1].u_data_gate.u_icg/ENA   -39.7  rb_ready to the output clock gate
+   u_soft_launch0.llr_q[138]$_DFF_P_/SI            -37.3  scan hop
+   u_soft_launch2.syn_zero_q$_DFF_P_/D             -31.4
+   u_soft_port.u_skid_gate.u_icg/ENA               -25.8
+   sx_ext_data[24]$_DFF_P_/D (hold, FF)            -69.7  slice output into a north port register
+
+The syn_zero path leaves a south register clocked at 545.9 ps and ends at a
+launch register clocked at 443.0 ps, so the register tree's spread (about
+290 to 620 ps over the top's registers) costs it about 100 ps. The hold
+misses at the north port registers were +7.8 ps after the tree on placement
+parasitics, so they move with the clock wires' parasitics at global route.
+Global-route estimates take M8 at the platform's layer values, which give it
+no resistance, and the routed ECO repairs hold on extracted parasitics.
+
+Detailed routing
+================
+
+Trial top-m8 was routed with the router's markers counted per iteration (no
+report file was written after an iteration, although -drc_report_iter_step is
+set). The first iteration took 48 min at 6 threads (4 h 17 min of CPU) and
+ended at 12,022 markers, 9,600 of them on M2 and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       21    271      0    343      0    149      0     91      0    303
+   Recheck              7   2311      0   1435      0    258      0     14      0      7
+   Short                0   1263     72   1087      6    112      8     29      1     77
+   eolKeepOut           0   2550      0    232      0    252      0     57      0     88
+
+The second iteration took 48 min and ended at 2,018 markers. The global-route
+adjustments of the top are now 0.45 on M2 and 0.3 on M3 (0.15 before), which
+moved 44,600 of M2's and 9,300 of M3's demand to M4 to M6 in trial
+top-adjust; that trial was not routed. The top's upper layers stay nearly
+empty (M7 0.1%, M8 0.6% of their capacity).
+
+Not run: the ECO, sign-off and the own checks on any of these trials. The
+trials' placement is on the RTL before the rebuild fix of commit e7ed56f.
