@@ -255,10 +255,35 @@ stage_time repair_setup $start
 # the registers' mean arrival with no common path credit, a chain of five buffers each. The
 # kit's delay cells, barred with the rest of its xp cells, take most of it in one cell. A delay
 # cell that would break setup is not placed, so plain buffers finish the rest.
+# Hold repair does not see a clock gate's enable check as setup. It put two delay cells on
+# rb_ready ahead of its fork to the rebuild's output gates, whose clock pins sit about 250 ps
+# ahead of the registers, and their enable then missed setup by 234.9 ps. The nets behind each
+# gate's enable are kept from it, so its delay goes on the branches to the registers.
+set gate_nets {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set front [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+        set next {}
+        foreach pin $front {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net] || [get_full_name $net] in $gate_nets} continue
+            lappend gate_nets [get_full_name $net]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                if {[string match *DF* [get_property $cell ref_name]]} continue
+                lappend next {*}[get_pins -of_objects $cell -filter "direction == input"]
+            }
+        }
+        set front $next
+    }
+}
+set_dont_touch [get_nets $gate_nets]
+puts "clock: [llength $gate_nets] nets behind clock-gate enables kept from hold repair"
 unset_dont_use [get_lib_cells */$hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+unset_dont_touch [get_nets $gate_nets]
 stage_time repair_hold $start
 
 detailed_placement

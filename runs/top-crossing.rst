@@ -108,7 +108,10 @@ ended at 12,022 markers, 9,600 of them on M2 and M3::
    Short                0   1263     72   1087      6    112      8     29      1     77
    eolKeepOut           0   2550      0    232      0    252      0     57      0     88
 
-The second iteration took 48 min and ended at 2,018 markers. The global-route
+The second iteration took 48 min and ended at 2,018 markers, and the third
+19 min at 1,567. The trial was stopped in its fourth iteration (1,126 markers
+at 30%) to free the machine, so the route's whole time is not known; at this
+rate it would not have converged in the first hours. The global-route
 adjustments of the top are now 0.45 on M2 and 0.3 on M3 (0.15 before), which
 moved 44,600 of M2's and 9,300 of M3's demand to M4 to M6 in trial
 top-adjust; that trial was not routed. The top's upper layers stay nearly
