@@ -117,5 +117,62 @@ moved 44,600 of M2's and 9,300 of M3's demand to M4 to M6 in trial
 top-adjust; that trial was not routed. The top's upper layers stay nearly
 empty (M7 0.1%, M8 0.6% of their capacity).
 
+Run top-route3 and the clock-gate enables
+=========================================
+
+Run top-route3 is make's build of the top of commit 73c6f5f (with the rebuild
+fix and the changes above) on the slice of run slice-route3, stopped after
+global route when the slice's grid changed again::
+
+   port register sx_llr_ready$_SDFF_PN0_ moved under sx_llr_ready from 66.7 um away
+   owner copies: 13 loop cells moved, 5 cloned for their other loads
+   [INFO RSZ-0032] Inserted 4537 hold buffers.
+   [INFO RSZ-0032] Inserted 562 hold buffers.
+   Total         11324109        739694            6.53%             0 /  0 /  0
+
+Global route read -234.9 ps at the enable of a rebuild output clock gate::
+
+   rb_ready (in)                         965.9  input delay 400 ps after the mean clock
+   hold9590/Y (HB4xp67_ASAP7_75t_R)     1109.9
+   input550/Y (BUFx2_ASAP7_75t_R)       1165.4
+   hold9591/Y (HB4xp67_ASAP7_75t_R)     1285.5
+   _34787_/Y ... _40266_/Y              1458.1
+   u_rebuild.out_select[1].u_data_gate.u_icg/ENA, clock at 304.1 ps   -234.9
+
+The tree stage's hold repair put two delay cells on rb_ready ahead of its fork
+to the output registers and the two clock gates, whose clock pins sit about
+250 ps ahead of the registers. Hold repair does not take the gate's enable
+check as setup, so nothing stopped it. The nets behind every clock gate's
+enable (1,587 nets, eight levels back) are now kept from hold repair, which
+then delays the branches to the registers. The tree stage and global route of
+that change, run on a copy of top-route3's placement (trial top-gate-hold)::
+
+   clock: 1587 nets behind clock-gate enables kept from hold repair
+   [INFO RSZ-0032] Inserted 4415 hold buffers.
+   u_soft_launch3.syn_zero_q$_DFF_P_/D                    -27.8
+   u_soft_launch2.syn_zero_q$_DFF_P_/D                    -24.5
+   u_soft_port.u_skid_gate.u_icg/ENA                      -14.3
+   sx_ext_data[0]$_DFF_P_/SI (hold, FF)                   -76.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or trial
+     - Global route: setup / TNS / hold (ps)
+     - Overflow
+   * - top-route3
+     - -234.9 / -662.7 / -70.4
+     - 0
+   * - top-gate-hold
+     - -27.8 / -103.4 / -76.2
+     - 0
+
+The hold misses left at global route are scan hops and slice outputs into
+north port registers, at FF on global-route parasitics; the routed ECO repairs
+hold on extracted parasitics. Some scan hops start at a register that the
+launch step moved after the chains were stitched, so their scan-in nets cross
+the die (scan_in[42] to u_soft_launch0.llr_q[137], 1,429 ps of slew after the
+tree), which the routed ECO's slew repair must mend.
+
 Not run: the ECO, sign-off and the own checks on any of these trials. The
 trials' placement is on the RTL before the rebuild fix of commit e7ed56f.
