@@ -596,3 +596,19 @@ whether sign-off's IR check can run before routing, the floorplan check on the
 final database, a case below the utilization target, timing across the wider
 channel, the top's outline on the wider slice, and the scan, tree and ECO parts
 of commit 7476600 beyond the outline and the grid.
+
+The findings were acted on as follows, in commits 6b3e561 to 938a436 and the
+specification's power grid section. Finding 1: the core pairs are laid from a
+pair 0.2 um inside the soft channel's west halo edge, which puts one inside
+its east edge too, and every other rail end further than 1.0 um from a pair
+gets a pair of its own. Sign-off of run slice-route3 read 0.375% on VDD and
+0.417% on VSS, at clock leaf buffers in the syndrome channels, where run
+slice-route4 adds pairs at half the core pitch. Finding 2: the 64x256 grid
+keeps no halo above and below a macro, and the floorplan check requires a via
+on every macro supply bar (840 on the slice) and fails on a case without one.
+Finding 3: the specification states that 53% holds at placement, gives the
+final figure of run slice-route3 (55.4%) and uses the synthesized 1,408.5 um2
+of runs slice-route2 and slice-route3; the final report prints the same
+reading. Finding 4: the floorplan check requires the state gap between
+stacked macros and fails on a case that closes it. These changes were not
+read by a reviewer with no part in them.

@@ -920,13 +920,16 @@ Sizes and margins
    * - slice outline
      - The slice's eight macros take 4 x 1,556.1 + 4 x 280.9 = 7,348.0 um2,
        and its synthesized cells, each flop counted as its scan twin,
-       1,414.1 um2. At 53% the core is (7,348.0 + 1,414.1) / 0.53 =
-       16,532 um2, so a 1:2 core is 90.92 um wide. On the placement grid
+       1,408.5 um2 (floorplan log of runs slice-route2 and slice-route3). At
+       53% the core is (7,348.0 + 1,408.5) / 0.53 = 16,522 um2, so a 1:2
+       core is 90.89 um wide. On the placement grid
        (0.054 um sites, 0.27 um rows) the core is 90.936 x 181.98 um, and
        with one row above and below it for the outer rails the die is
        90.936 x 182.52 um, or 16,598 um2 against the goal of 17,500 um2.
        The placed slice of run slice-route2 read 54.0% by the same figure.
-       The final database of run slice-route3 reads N%.
+       The final database of run slice-route3 reads 55.4% (9,170.6 um2 of
+       instances without fill and decap cells over 16,548.5 um2 of core),
+       after the tree, repairs and taps.
    * - slice width
      - Two columns of 64x256 macros, each 33.25 um wide, leave a central
        channel of 24.44 um. The flow keeps the channel at 22 um at least,

@@ -74,6 +74,7 @@ if {$mode ne "func"} {
 # area and cells
 set cell_area 0.0
 set macro_area 0.0
+set tap_area 0.0
 set counts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -83,8 +84,13 @@ foreach inst [$block getInsts] {
         dict incr counts macros
         continue
     }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        dict incr counts physical
+        continue
+    }
     if {[$master getType] ne "CORE"} {
         dict incr counts physical
+        set tap_area [expr {$tap_area + $area}]
         continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -106,8 +112,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set die [$block getDieArea]
 line [format "outline %.3f x %.3f um, core %.1f um2, macros %.1f um2" \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $core_area $macro_area]
-line [format "utilization %.1f%% of the area that macros leave free (cells %.1f um2, taps and fill aside)" \
-    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area]
+line [format "utilization %.1f%% of the core by every instance but fill (cells %.1f um2, taps %.1f um2)" \
+    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $cell_area $tap_area]
 foreach key {cells flops clock_gates buffers LVT RVT SLVT physical macros} {
     set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
     line [format "%-12s %7d" $key $count]
