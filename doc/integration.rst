@@ -152,7 +152,8 @@ as pins VDD and VSS.
      - every pad that lies wholly inside the die
    * - M9 and M8
      - straps of 1.6 um at a pitch of 50/7 um per net, M9 vertical with a
-       strap under every bump column, M8 horizontal
+       strap under every bump column, M8 horizontal with the block's own
+       signals between its straps (the nets that cross a slice)
    * - M7
      - straps across the die, denser over the slice row and over the rebuild
        buffers

@@ -1,6 +1,6 @@
-==========================
+===========================
 xtp_slice grid at the rails
-==========================
+===========================
 
 Run slice-route2 met every sign-off check but the static drop: 0.93% on VDD
 and 0.78% on VSS against 0.4%, on a row at the west edge of the soft channel
