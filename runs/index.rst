@@ -162,3 +162,73 @@ markers in sign-off.
      - not routed
      - not measured
      - top-outline.rst
+   * - top-m8 (trial of 6b3e561's flow, slice of slice-route2, 6 threads)
+     - xtp_top
+     - global route; three detailed-route iterations
+     - -180.9
+     - -339.8
+     - -48.0
+     - 0
+     - 12,022, 2,018, 1,567 (router, first three iterations)
+     - not measured
+     - top-crossing.rst
+   * - top-owner-move (trial)
+     - xtp_top
+     - global route
+     - -168.4
+     - -1,575.9
+     - -69.7
+     - 0
+     - not routed
+     - not measured
+     - top-crossing.rst
+   * - top-owner-clone (trial)
+     - xtp_top
+     - global route
+     - -49.8
+     - -202.6
+     - -69.7
+     - 0
+     - not routed
+     - not measured
+     - top-crossing.rst
+   * - top-adjust (trial)
+     - xtp_top
+     - global route
+     - -55.5
+     - -614.3
+     - -35.5
+     - 0
+     - not routed
+     - not measured
+     - top-crossing.rst
+   * - slice-route3 (commit 938a436)
+     - xtp_slice
+     - GDS and sign-off with --record
+     - +35.8
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 1,744
+     - slice-route3.rst
+   * - top-route3 (commit 73c6f5f, slice of slice-route3)
+     - xtp_top
+     - global route
+     - -234.9
+     - -662.7
+     - -70.4
+     - 0
+     - not routed
+     - not measured
+     - top-crossing.rst
+   * - top-gate-hold (trial on top-route3's placement)
+     - xtp_top
+     - global route
+     - -27.8
+     - -103.4
+     - -76.2
+     - 0
+     - not routed
+     - not measured
+     - top-crossing.rst
