@@ -91,11 +91,10 @@ shows the worst drop of the nodes in it, and a cross marks the worst node.
 Results
 =======
 
-The slice's second pass (run slice-route2, commit bde52cf) has been through a
-sign-off run; the top on its new outline has not, so the top's figures are
-still those of the first pass (run top-route), on a grid that has changed
-since. No drop map has been committed yet, and the static drop is not signed
-off at either level.
+The slice's figures come from the sign-off run of run slice-route4 (commit
+ef73128); the top has had no sign-off run on its current outline, grid and
+RTL, so its figures are still those of the first pass (run top-route), on a
+grid that has changed since. The static drop is not signed off at the top.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +107,14 @@ off at either level.
      - Worst place and run
    * - xtp_slice
      - VDD
-     - 6.48 mV, 0.93%
-     - 1.16%
-     - delaybuf_17_clk (34.88, 149.04 um), run slice-route2
+     - 2.05 mV, 0.294%
+     - 0.37%
+     - clkbuf_leaf_0_clk (23.06, 54.54 um), run slice-route4
    * - xtp_slice
      - VSS
-     - 5.49 mV, 0.78%
-     - 0.98%
-     - delaybuf_17_clk (34.88, 148.77 um), run slice-route2
+     - 1.95 mV, 0.278%
+     - 0.35%
+     - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route4
    * - xtp_top
      - VDD
      - 1.34%
@@ -127,14 +126,45 @@ off at either level.
      - 1.29%
      - run top-route
 
-The slice misses its share of 0.4% at virus power. Its worst spot is no
-longer at the 128x64 macros, which now have M5 straps of their own, but on one
-row at the west edge of the soft channel, where two delay buffers of the
-ungated clock root chain and a hold buffer stand. That row's M1 and M2 rails
-end at the halo of the west column of 64x256 macros and reach a core M5 strap
-only at their east end, about 3.5 um away. Added to the top's first-pass
-figures, the levels would reach 2.84% on VDD and 2.27% on VSS at 1.25 times,
-but the two figures come from different passes and are not a sign-off result.
+.. image:: ir_xtp_slice_VDD.png
+   :width: 45%
+   :alt: xtp_slice VDD drop, run slice-route4
+
+.. image:: ir_xtp_slice_VSS.png
+   :width: 45%
+   :alt: xtp_slice VSS drop, run slice-route4
+
+The slice meets its share of 0.4% on both rails. Its worst spots are the clock
+leaf buffers of the syndrome flops, which stand in the two channels between
+facing 128x64 macros. Three changes to the slice's grid brought it there, each
+judged by sign-off's ir check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Grid
+     - Worst drop VDD / VSS
+   * - slice-route2
+     - core M5 pairs on a 5.4 um pitch from the die's west edge; the rows at
+       the soft channel's west edge ran 3.85 um from the macro halo to the
+       first pair
+     - 0.93% / 0.78%, delaybuf_17_clk at the channel's west edge
+   * - slice-route3
+     - pairs laid from 0.2 um inside the channel's west halo edge, so that
+       one also stands inside its east edge, and a pair at every other rail
+       end more than 1.0 um from a pair
+     - 0.375% / 0.417%, clock leaf buffers in the syndrome channels
+   * - slice-route4
+     - as slice-route3, with a pair midway between each two pairs in the two
+       syndrome channels, over the macros' rows only
+     - 0.294% / 0.278%
+
+The drop maps are those of run slice-route4, drawn by make ir-maps' script;
+the top has no map yet. Added to the top's first-pass figures, the levels
+would reach 2.05% on VDD and 1.64% on VSS at 1.25 times, but the top's figures
+come from an earlier grid and outline and are not a sign-off result.
 
 
 Estimates
