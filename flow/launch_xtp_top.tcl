@@ -85,20 +85,21 @@ for {set index 0} {$index < [llength $slices]} {incr index} {
 }
 puts "soft launch registers: $launched fixed above their slices at y [expr {$launch_y / double($dbu)}] um"
 
-# A soft exchange output whose register the placer left further from its pin than the north
-# strip allows (the register behind sx_llr_ready lay 54.9 um away in run top-outline, pulled
-# south by its next-state logic) gets that register moved under its pin; the next legalization
-# puts it on a free site there.
-proc port_driver_register {net depth} {
+# A soft exchange port whose register the placer left further from its pin than the north
+# strip allows gets that register moved under its pin, and the next legalization puts it on a
+# free site there. The register behind sx_llr_ready lay 66.7 um away and the one behind
+# sx_llr_beat[0] 63.6 um (run top-route4), pulled south by their logic.
+proc port_register {net input depth} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match *DF* $master]} { return $inst }
         if {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    return [port_driver_register [$input getNet] [expr {$depth - 1}]]
+            foreach next [$inst getITerms] {
+                if {($input ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    set found [port_register [$next getNet] $input [expr {$depth - 1}]]
+                    if {$found ne ""} { return $found }
                 }
             }
         }
@@ -108,8 +109,8 @@ proc port_driver_register {net depth} {
 set core_top [[$block getCoreArea] yMax]
 set moved 0
 foreach bterm [$block getBTerms] {
-    if {![string match sx_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set inst [port_driver_register [$bterm getNet] 4]
+    if {![string match sx_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set inst [port_register [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 4]
     if {$inst eq "" || [$inst isFixed]} continue
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
