@@ -232,3 +232,23 @@ markers in sign-off.
      - not routed
      - not measured
      - top-crossing.rst
+   * - slice-route4 (commit ef73128)
+     - xtp_slice
+     - GDS and sign-off with --record
+     - +36.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 1,744.4
+     - slice-route4.rst
+   * - top-route4 (commit ef73128, slice of slice-route4)
+     - xtp_top
+     - global route; detailed route started
+     - -24.7 on func paths (-237.3 on a scan hop)
+     - -329.9
+     - -89.0
+     - 0
+     - not finished
+     - not measured
+     - top-crossing.rst

@@ -174,5 +174,42 @@ launch step moved after the chains were stitched, so their scan-in nets cross
 the die (scan_in[42] to u_soft_launch0.llr_q[137], 1,429 ps of slew after the
 tree), which the routed ECO's slew repair must mend.
 
+Run top-route4
+==============
+
+Run top-route4 is make's build of the top of commit ef73128 (with the
+clock-gate enable change) on the slice of run slice-route4::
+
+   outline 413.856 x 318.330 um, aspect 1.300: slices 90.936 x 182.520 um, channels 10.152/10.152/9.720 um, north strip 15.12 um, south part 114.19 um
+   scan: 20 chains, longest 396
+   port register sx_llr_ready$_SDFF_PN0_ moved under sx_llr_ready from 66.7 um away
+   owner copies: 13 loop cells moved, 5 cloned for their other loads
+   clock: 1583 nets behind clock-gate enables kept from hold repair
+   [INFO RSZ-0032] Inserted 4759 hold buffers.
+   [INFO RSZ-0032] Inserted 256 hold buffers.
+   Total         11324065        738377            6.52%             0 /  0 /  0
+
+At global route, with no overflow::
+
+   u_soft_launch0.llr_q[137]$_DFF_P_/SI     -237.3  scan_in[42], timed in func by the flow only
+   u_soft_launch3.syn_zero_q$_DFF_P_/D       -24.7
+   u_soft_launch2.syn_zero_q$_DFF_P_/D       -23.1
+   u_rebuild.out_select[1].empty_select_q/D  -12.6
+   u_slice3/rst_n                            -11.0
+   sx_ext_data[0]$_DFF_P_/SI (hold, FF)      -89.0
+
+The flow leaves scan_en free so that shift paths get hold repair, and so it
+times scan hops at the func clock; sign-off holds scan_en low in func mode and
+times shift at a tenth of the clock. The hop from scan_in[42] ends at a launch
+register that the launch step moved above slice 0 after the chains were
+stitched, so its wire crosses the die. Its slew is a real miss for sign-off's
+electrical check until the routed ECO buffers it. The top's floorplan check
+failed on one register, behind sx_llr_beat[0], 63.6 um from its pin; the
+launch step now moves input port registers as well (10 on this placement,
+not yet built through).
+
+The detailed route of this run was started and had not ended when the
+session's work was landed.
+
 Not run: the ECO, sign-off and the own checks on any of these trials. The
 trials' placement is on the RTL before the rebuild fix of commit e7ed56f.
