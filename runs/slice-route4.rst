@@ -40,9 +40,15 @@ the pending row that still listed it::
    SIGNOFF FAIL xtp_slice (not signed off): 27 passed; failed: ir
 
 With the row removed, ``signoff run signoff/xtp_slice.toml -j 4 --record``
-was run again on the same database:
+was run again on the same database (about 31 minutes at -j 4 beside the top's
+detailed route)::
 
-   VERDICT
+   PASS  ir           2 of 2 items passed, 1152 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xtp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+xtp_slice is signed off at this database, and runs/signoff.csv holds its
+figures.
 
 .. list-table::
    :header-rows: 1

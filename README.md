@@ -23,8 +23,8 @@ the south-east corner.*
 
 ## Status
 
-xtp_slice meets every check of sign-off in run slice-route4 (commit ef73128,
-runs/slice-route4.rst). xtp_top is not signed off: it has been taken to
+xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
+with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst). xtp_top is not signed off: it has been taken to
 global route on that slice and the current RTL (run top-route4), and its
 detailed route, ECO, sign-off and the own checks that need a routed top have
 not been run on the current design. The top's routed and sign-off figures in
@@ -62,7 +62,7 @@ The open items are listed in signoff/pending with their figures.
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, longest 396 | slice-route3, top-route4 |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS at virus power; top not measured on the current grid (pass 1: 1.34% VDD, 1.03% VSS) | slice-route4, top-route |
-| sign-off | SIGNOFF PASS at both levels | slice: see runs/slice-route4.rst; top: not run on the current design (pass 1 SIGNOFF FAIL) | slice-route4, top-route |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: not run on the current design (pass 1 SIGNOFF FAIL) | slice-route4, top-route |
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the documents'
