@@ -48,7 +48,10 @@ detailed route)::
    SIGNOFF PASS xtp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 xtp_slice is signed off at this database, and runs/signoff.csv holds its
-figures.
+figures. ``signoff run signoff/xtp_slice.toml -j 4 --release`` on the same
+database, with nothing of the slice pending, ended::
+
+   SIGNOFF PASS xtp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

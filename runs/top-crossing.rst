@@ -208,8 +208,13 @@ failed on one register, behind sx_llr_beat[0], 63.6 um from its pin; the
 launch step now moves input port registers as well (10 on this placement,
 not yet built through).
 
-The detailed route of this run was started and had not ended when the
-session's work was landed.
+Its detailed route, with the M2 and M3 adjustments, ended its first iteration
+at 10,391 markers in 45 min at 8 threads (5 h 3 min of CPU), beside a
+sign-off run and CI, against 12,022 in trial top-m8. M2 and M3 still hold
+most of them (shorts 761 and 770, eolKeepOut 1,827 on M2, rechecks 2,342 and
+1,309), and M8 has 84 min-step markers. The route had not ended when the work
+was landed, and the flow has changed since (the input port registers), so the
+next run of the top starts again from placement.
 
 Not run: the ECO, sign-off and the own checks on any of these trials. The
 trials' placement is on the RTL before the rebuild fix of commit e7ed56f.
