@@ -172,7 +172,7 @@ markers in sign-off.
      - 12,022, 2,018, 1,567 (router, first three iterations)
      - not measured
      - top-crossing.rst
-   * - top-owner-move (trial)
+   * - top-owner-move (trial, 4 threads)
      - xtp_top
      - global route
      - -168.4
@@ -182,7 +182,7 @@ markers in sign-off.
      - not routed
      - not measured
      - top-crossing.rst
-   * - top-owner-clone (trial)
+   * - top-owner-clone (trial, 4 threads)
      - xtp_top
      - global route
      - -49.8
@@ -192,7 +192,7 @@ markers in sign-off.
      - not routed
      - not measured
      - top-crossing.rst
-   * - top-adjust (trial)
+   * - top-adjust (trial, 4 threads)
      - xtp_top
      - global route
      - -55.5
@@ -222,7 +222,7 @@ markers in sign-off.
      - not routed
      - not measured
      - top-crossing.rst
-   * - top-gate-hold (trial on top-route3's placement)
+   * - top-gate-hold (trial on top-route3's placement, 6 threads)
      - xtp_top
      - global route
      - -27.8

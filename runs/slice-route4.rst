@@ -7,7 +7,10 @@ on VDD against 0.4%, at the clock leaf buffers of the syndrome flops
 (clkbuf_leaf_3_clk and clkbuf_leaf_0_clk). They stand in the two channels
 between facing 128x64 macros, about 1.5 um from a core pair. Run slice-route4
 is make's build of the slice from commit ef73128, whose flow adds a pair
-midway between each two pairs in those channels, over the macros' rows only::
+midway between each two pairs in those channels, over the macros' rows
+only. The final layout (runs/xtp_slice_route4.png, drawn by flow/report.tcl
+from the final database) keeps the floorplan of run slice-route2. The grid
+stage::
 
    syndrome channel 17.73 to 27.73 um: pair at 20.950 um
    syndrome channel 17.73 to 27.73 um: pair at 25.433 um
@@ -84,7 +87,9 @@ database, with nothing of the slice pending, ended::
      - 157,430 um
      - 157,470 um
 
-The drop maps of this run are doc/ir_xtp_slice_VDD.png and
+The final report reads 13,188 cells and 55.4% of the core by every instance
+but fill, with no SLVT cell. The drop maps of this run are
+doc/ir_xtp_slice_VDD.png and
 doc/ir_xtp_slice_VSS.png.
 
 Hold at FF is 2.7 ps, on a soft LLR input whose budget counts from the port

@@ -10,10 +10,10 @@ xtp_slice, with 34 SRAM macros in all. The specification is doc/spec.rst, the
 ports and registers are doc/interface.rst, and the plan's review is
 doc/design_review.rst.
 
-<img src="runs/xtp_slice_final.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_outline_place.png" width="320" alt="xtp_top placed">
+<img src="runs/xtp_slice_route4.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_outline_place.png" width="320" alt="xtp_top placed">
 
-*xtp_slice as routed in run slice-route2 (left; run slice-route4 has the same
-floorplan with a denser grid at the rail ends): the four 64x256 state macros
+*xtp_slice as routed in run slice-route4 (left, drawn by flow/report.tcl from
+the final database): the four 64x256 state macros
 in two columns with the soft lanes in the channel between them, the soft port
 registers along the north edge, the four 128x64 syndrome macros in the south
 part. xtp_top as placed in run top-outline (right): the four slices in a row
@@ -24,8 +24,10 @@ the south-east corner.*
 ## Status
 
 xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
-with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst). xtp_top is not signed off: it has been taken to
-global route on that slice and the current RTL (run top-route4), and its
+with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst),
+and `--release` passes there too. xtp_top is not signed off: it has been
+taken to global route on that slice and the current RTL (run top-route4,
+commit ef73128), and its
 detailed route, ECO, sign-off and the own checks that need a routed top have
 not been run on the current design. The top's routed and sign-off figures in
 the table are still those of pass 1 (run top-route), on an earlier RTL,
@@ -42,7 +44,13 @@ the rebuild's fill no longer takes a buffer macro that a running drain is
 about to read (an RTL change listed in doc/spec.rst, found by a new bench
 case). The bench, coverage and mutants pass at both levels.
 
-The open items are listed in signoff/pending with their figures.
+The figures below come from the runs named in the last column, recorded under
+runs/. Runs slice-route4 and top-route4 were built from commit ef73128. The
+commits after it change no slice input, so a make run from the landing commit
+rebuilds nothing of the slice; they change the top's launch step
+(flow/launch_xtp_top.tcl, which now also moves far input port registers) and
+its floorplan check, so the top is placed again from there. The open items are
+listed in signoff/pending with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,16 +61,17 @@ The open items are listed in signoff/pending with their figures.
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 255 x 64 = 16,320 | bench, +test=workload |
-| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | slice-route4, top-function |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | slice-route4, top-function |
-| SLVT share | at most 25% per level | slice 0%, top 0% | slice-route4, top-route |
-| slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout | slice-route4, slice-route3 |
+| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top 30 of 30 and 20 of 20 | slice-route4, top-function in CI on commit e4a8d2e |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | slice-route4, top-function in CI on commit e4a8d2e |
+| SLVT share | at most 25% per level | slice 0% (final report), top 0% (LVT and RVT only) | slice-route4, top-route |
+| slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout | slice-route4 |
 | top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels 9.72 to 10.15 um | top-route4 |
-| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,183 in its final layout; top 30,786 as placed in run top-outline | slice-route3, top-outline |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,738 as placed, about 5,000 hold buffers more after the tree; 4 x 13,188 + 30,738 = 83,490 as placed | slice-route4, top-route4 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, longest 396 | slice-route3, top-route4 |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, longest 396 | slice-route4, top-route4 |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS at virus power; top not measured on the current grid (pass 1: 1.34% VDD, 1.03% VSS) | slice-route4, top-route |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: not run on the current design (pass 1 SIGNOFF FAIL) | slice-route4, top-route |
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the documents'
