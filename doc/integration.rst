@@ -151,9 +151,11 @@ as pins VDD and VSS.
    * - pads used
      - every pad that lies wholly inside the die
    * - M9 and M8
-     - straps of 1.6 um at a pitch of 50/7 um per net, M9 vertical with a
-       strap under every bump column, M8 horizontal with the block's own
-       signals between its straps (the nets that cross a slice)
+     - straps at a pitch of 50/7 um per net: M9 vertical, 1.6 um wide,
+       with a strap under every bump column; M8 horizontal, 0.96 um wide,
+       with the block's own signals between its straps (the nets that cross
+       a slice). A wider M8 strap would need 1.0 um of spacing from a
+       signal beside it, which its gaps cannot give.
    * - M7
      - straps across the die, denser over the slice row and over the rebuild
        buffers
