@@ -78,9 +78,9 @@ the rebuild unit with both 256x128 macros east and the group tracker and
 register port south. Each slice takes its part of the soft bus straight down
 from the north pins above it.
 
-The current floorplan (run top-outline) is 413.856 x 318.330 um, with the two
-256x128 macros side by side at the south-east corner. That layout is placed
-and globally routed only, and the size can change before release.
+The current floorplan (runs top-outline to top-route6) is 413.856 x
+318.330 um, with the two 256x128 macros side by side at the south-east
+corner. The size can change until the top is signed off.
 
 
 Pins
@@ -291,11 +291,11 @@ runs in shift.
      - pclk
      - the register port's front end
 
-A chain holds at most 400 flops. In the first pass through layout (runs
-slice-route and top-route) the slices' chains held 173 or 174 flops, the top's
-clk chains 338 or 339 and the pclk chain 55, 13,412 flops in all. The chains
-are stitched by placement, so their order and length follow the final layout
-and are given by the netlist.
+A chain holds at most 400 flops. In the current build (runs slice-route4
+and top-route6) each slice's ten chains hold 173 or 174 flops (1,733 per
+slice), the top's 19 clk chains 395 or 396 and its pclk chain 55, 14,508
+flops in all. The chains are stitched by placement, so their order follows
+the final layout and is given by the netlist.
 
 
 Memories

@@ -252,3 +252,13 @@ markers in sign-off.
      - not finished
      - not measured
      - top-crossing.rst
+   * - top-route5 (commit 8c91696, slice of slice-route4)
+     - xtp_top
+     - detailed route, stopped in its seventh iteration at 106 markers (97 of them M8 spacing at the 1.6 um straps)
+     - -236.1 at global route (scan hop; -12.8 on func paths)
+     - -324.9
+     - -105.7
+     - 0
+     - not finished
+     - not measured
+     - top-route5.rst
