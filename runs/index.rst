@@ -262,3 +262,13 @@ markers in sign-off.
      - not finished
      - not measured
      - top-route5.rst
+   * - top-route6 (commit 315b345, slice of slice-route4)
+     - xtp_top
+     - detailed route with 0 markers; routed ECO not finished
+     - -13.3 after the ECO's flavour swap (extracted, func, SS)
+     - not measured
+     - -89.2 routed, +10.0 after the ECO's hold repair (not yet routed)
+     - 0
+     - 0 after detailed route
+     - not measured
+     - top-route6.rst

@@ -25,31 +25,23 @@ the south-east corner.*
 
 xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
 with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst),
-and `--release` passes there too. xtp_top is not signed off: it has been
-taken to global route on that slice and the current RTL (run top-route4,
-commit ef73128), and its
-detailed route, ECO, sign-off and the own checks that need a routed top have
-not been run on the current design. The top's routed and sign-off figures in
-the table are still those of pass 1 (run top-route), on an earlier RTL,
-outline and grid.
-
-Changes since the last release of figures: the slice's grid feeds every rail
-end and the syndrome channels at half the core pitch (static drop 0.93% to
-0.29% on VDD); its scan chains are restitched through buffers; the top routes
-on M8 over the slices (global-route overflow 640 to 0); the soft port's owner
-copies and their hold-loop gates stand beside the tracker's owner register,
-and hold repair keeps off the nets behind clock-gate enables (setup at global
-route -97.6 ps in run top-outline, -24.7 ps on func paths in run top-route4);
-the rebuild's fill no longer takes a buffer macro that a running drain is
-about to read (an RTL change listed in doc/spec.rst, found by a new bench
-case). The bench, coverage and mutants pass at both levels.
+and `--release` passes there too. xtp_top is not signed off. Run top-route6
+(commit 315b345, on that slice) routed it with 0 markers in 1 h 58 min, after
+the top's M8 straps were narrowed to 0.96 um (run top-route5 showed that the
+1.6 um straps left no legal M8 track beside them, runs/top-route5.rst). On
+the routed top's extracted parasitics setup read -65.1 ps and hold -89.2 ps;
+the routed ECO brought them to -13.3 ps and +10.0 ps before its own route,
+which stopped once on a pin without access point and was routing again when
+the work was landed (runs/top-route6.rst). The top's ECO, final stage, GDS,
+sign-off and the own checks that need a routed top have not run on the
+current design, so the top's sign-off figures in the table are still those of
+pass 1 (run top-route), on an earlier RTL, outline and grid. No release has
+been made.
 
 The figures below come from the runs named in the last column, recorded under
-runs/. Runs slice-route4 and top-route4 were built from commit ef73128. The
-commits after it change no slice input, so a make run from the landing commit
-rebuilds nothing of the slice; they change the top's launch step
-(flow/launch_xtp_top.tcl, which now also moves far input port registers) and
-its floorplan check, so the top is placed again from there. The open items are
+runs/. Run slice-route4 was built from commit ef73128 and run top-route6 from
+commit 315b345; the commits after 315b345 change no flow input, so a make run
+from the landing commit rebuilds neither level up to the top's route. The open items are
 listed in signoff/pending with their figures.
 
 | target | specification | measured | run |
