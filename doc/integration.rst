@@ -335,10 +335,10 @@ block's constraints derate by 10% since it exists at one corner only.
 Status
 ======
 
-The design is not signed off. No level has passed a whole sign-off run. The
-slice's second pass (run slice-route2) has been through one and is open only
-on its static IR drop and its record; the top on its new outline has not been
-routed. The items
+The design is not signed off. xtp_slice passed a whole sign-off run with
+--record and --release (run slice-route4). xtp_top has been routed with no
+marker (run top-route6), and its routed ECO, final layout, sign-off and own
+checks have not run on the current design. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

@@ -47,8 +47,8 @@ listed in signoff/pending with their figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +36.3 ps (func), extracted, propagated clocks | slice-route4 |
-| clock, top | the same | global route, estimated parasitics: -24.7 ps on func paths (-237.3 ps on a scan hop that the flow times in func mode only); sign-off of pass 1 on the earlier RTL: -174.3 ps | top-route4, top-route |
-| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top at global route -89.0 ps at FF (the routed ECO repairs hold); top sign-off of pass 1: -125.7 ps | slice-route4, top-route4, top-route |
+| clock, top | the same | routed, extracted parasitics, func at SS: -65.1 ps, -13.3 ps after the ECO's flavour swap (before the ECO's own route, which had not ended); no sign-off run of the current top; sign-off of pass 1 on the earlier RTL: -174.3 ps | top-route6, top-route |
+| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top routed -89.2 ps on extracted parasitics, +10.0 ps after the ECO's hold repair (1,776 buffers, not yet routed); top sign-off of pass 1: -125.7 ps | slice-route4, top-route6, top-route |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
@@ -57,11 +57,11 @@ listed in signoff/pending with their figures.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | slice-route4, top-function in CI on commit e4a8d2e |
 | SLVT share | at most 25% per level | slice 0% (final report), top 0% (LVT and RVT only) | slice-route4, top-route |
 | slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout | slice-route4 |
-| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels 9.72 to 10.15 um | top-route4 |
-| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,738 as placed, about 5,000 hold buffers more after the tree; 4 x 13,188 + 30,738 = 83,490 as placed | slice-route4, top-route4 |
+| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels 9.72 to 10.15 um | top-route4 to top-route6 |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,743 as placed (tap cells aside), 4,623 hold buffers more after the tree and 1,776 in the routed ECO; 4 x 13,188 + 30,743 = 83,495 as placed | slice-route4, top-route6 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, longest 396 | slice-route4, top-route4 |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS at virus power; top not measured on the current grid (pass 1: 1.34% VDD, 1.03% VSS) | slice-route4, top-route |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk | slice-route4, top-route6 |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS at virus power; top has no sign-off run on the current grid (floorplan estimate at 1.25 times on commit 315b345's grid, trial trial-m8-096: 2.15% VDD, 1.98% VSS; pass 1 sign-off: 1.34% VDD, 1.03% VSS at virus power) | slice-route4, top-route |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: not run on the current design (pass 1 SIGNOFF FAIL) | slice-route4, top-route |
 
 ## Building and testing
