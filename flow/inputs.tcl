@@ -33,7 +33,9 @@ switch $stage {
         set files [concat $common flow/detail_route.tcl]
     }
     eco {
-        set files [concat $common flow/eco.tcl flow/extract.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+        # a level may wrap the shared ECO in a script of its own
+        set script [expr {[file exists flow/eco_$design.tcl] ? [list flow/eco_$design.tcl flow/eco.tcl] : "flow/eco.tcl"}]
+        set files [concat $common $script flow/extract.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     final {
         set files [concat $common flow/final.tcl flow/extract.tcl]

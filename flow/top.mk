@@ -118,7 +118,7 @@ $(TOP_ROUTE): $(TOP_GRT)
 
 $(TOP_ECO): $(TOP_ROUTE)
 	$(call run_top,8_extract,EXTRACT_STAGE=8_route openroad -exit flow/extract.tcl)
-	$(call run_top,8_eco,openroad -exit flow/eco.tcl)
+	$(call run_top,8_eco,openroad -exit flow/eco_$(TOP).tcl)
 	$(call top_done,eco)
 
 $(TOP_FINAL): $(TOP_ECO)
