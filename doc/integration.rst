@@ -336,9 +336,12 @@ Status
 ======
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
---record and --release (run slice-route4). xtp_top has been routed with no
-marker (run top-route6), and its routed ECO, final layout, sign-off and own
-checks have not run on the current design. The items
+--record and --release (run slice-route4). xtp_top's current layout (run
+top-route7) failed its sign-off run on setup (-123.4 ps), on signals routed on
+M8 above the specification's M7, and on port-register skew, clock slew and
+signal slew; its IR drop, hold, LVS and equivalence passed, and drc was not
+run. The hand-off views of both levels have been written and read back from
+those final databases by make handoff. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

@@ -92,9 +92,12 @@ Results
 =======
 
 The slice's figures come from the sign-off run of run slice-route4 (commit
-ef73128); the top has had no sign-off run on its current outline, grid and
-RTL, so its figures are still those of the first pass (run top-route), on a
-grid that has changed since. The static drop is not signed off at the top.
+ef73128) and the top's from the sign-off run of run top-route7 (commit
+ebb04e4), whose ir check passed within the top's share of 2.0%. That run
+failed on other checks (runs/top-route7.rst), so the top's static drop is
+measured on its current grid, outline and RTL but the top is not signed off.
+``make targets`` on these two runs adds the levels to 1.39% on VDD and 1.84%
+on VSS at 1.25 times virus power, against 3%.
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +120,24 @@ grid that has changed since. The static drop is not signed off at the top.
      - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route4
    * - xtp_top
      - VDD
-     - 1.34%
-     - 1.68%
-     - run top-route
+     - 5.71 mV, 0.816%
+     - 1.02%
+     - clkbuf_sram_0 (368.77, 87.75 um), run top-route7
    * - xtp_top
      - VSS
-     - 1.03%
-     - 1.29%
-     - run top-route
+     - 8.35 mV, 1.193%
+     - 1.49%
+     - wire9163 (406.46, 189.00 um), run top-route7
+   * - both levels
+     - VDD
+     -
+     - 0.37% + 1.02% = 1.39%
+     - make targets, runs slice-route4 and top-route7
+   * - both levels
+     - VSS
+     -
+     - 0.35% + 1.49% = 1.84%
+     - make targets, runs slice-route4 and top-route7
 
 .. image:: ir_xtp_slice_VDD.png
    :width: 45%
@@ -161,10 +174,26 @@ judged by sign-off's ir check:
        syndrome channels, over the macros' rows only
      - 0.294% / 0.278%
 
-The drop maps are those of run slice-route4, drawn by make ir-maps' script;
-the top has no map yet. Added to the top's first-pass figures, the levels
-would reach 2.05% on VDD and 1.64% on VSS at 1.25 times, but the top's figures
-come from an earlier grid and outline and are not a sign-off result.
+The top's maps below are those of run top-route7, drawn by make ir-maps'
+script from its sign-off run's voltage files.
+
+.. image:: ir_xtp_top_VDD.png
+   :width: 45%
+   :alt: xtp_top VDD drop, run top-route7
+
+.. image:: ir_xtp_top_VSS.png
+   :width: 45%
+   :alt: xtp_top VSS drop, run top-route7
+
+At the top the drop lies in the channels between the slices and in the strip
+east of slice 3, where the top's cells stand between two slices' edges; why
+the grid feeds them worse there has not been analysed. The worst VSS node is a
+buffer of the rebuild path (wire9163) in that east strip, and the worst VDD
+node the clock buffer of a rebuild SRAM (clkbuf_sram_0) beside the two
+256x128 buffers. The south part, where most of the top's cells stand, reads
+below 0.2%. No grid change was made for these spots in this run: the grid is
+that of run top-route6 (0.96 um M8 straps), and the top meets its share with
+0.8 points to spare on VSS at virus power.
 
 
 Estimates

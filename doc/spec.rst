@@ -858,7 +858,11 @@ placed MY, and the east column and the two buffers at the top are placed R0.
 
 Slices route on M1 to M6 and the top on M1 to M8. Over a slice the top has
 M7 (vertical) and M8 (horizontal) only, and M8 takes the nets that cross a
-slice between the power mesh's straps. M9 carries power only.
+slice between the power mesh's straps. M9 carries power only. This departs from the
+requirements, which give M7 as the top's last layer and M8 and M9 to power
+alone; sign-off's routing check fails on it (run top-route7), and it stands
+open in signoff/pending until the floorplan gives the east-west nets a way
+round the slice row.
 
 
 Power grid and clock tree

@@ -272,3 +272,13 @@ markers in sign-off.
      - 0 after detailed route
      - not measured
      - top-route6.rst
+   * - top-route7 (commit ebb04e4, slice of slice-route4)
+     - xtp_top
+     - routed ECO with a setup repair, final, GDS; the ECO's route stopped on DRT-1231, routed every net again and ended at 226 markers
+     - -114.8 (final, extracted, func, SS)
+     - -1,261.8
+     - -7.2 func SS, -38.1 shift FF
+     - 0
+     - 226 after the ECO's route
+     - 5,710.7 (cells, final)
+     - top-route7.rst

@@ -25,30 +25,31 @@ the south-east corner.*
 
 xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
 with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst),
-and `--release` passes there too. xtp_top is not signed off. Run top-route6
-(commit 315b345, on that slice) routed it with 0 markers in 1 h 58 min, after
-the top's M8 straps were narrowed to 0.96 um (run top-route5 showed that the
-1.6 um straps left no legal M8 track beside them, runs/top-route5.rst). On
-the routed top's extracted parasitics setup read -65.1 ps and hold -89.2 ps;
-the routed ECO brought them to -13.3 ps and +10.0 ps before its own route,
-which stopped once on a pin without access point and was routing again when
-the work was landed (runs/top-route6.rst). The top's ECO, final stage, GDS,
-sign-off and the own checks that need a routed top have not run on the
-current design, so the top's sign-off figures in the table are still those of
-pass 1 (run top-route), on an earlier RTL, outline and grid. No release has
+and `--release` passes there too. xtp_top is not signed off. Run top-route7
+(commit ebb04e4) took run top-route6's route (0 markers) through a routed ECO
+with a setup repair (setup +1.5 ps and hold +10.0 ps before the ECO's route),
+but that route stopped on a pin without access point (DRT-1231), routed every
+net again and ended at 226 markers, so the final layout reads -123.4 ps of
+setup at sign-off (runs/top-route7.rst). Its sign-off run, drc, bench,
+coverage and mutants left out, ended SIGNOFF FAIL: setup, M8 used by signals
+(the specification gives M7 as the top's last layer), port-register skew
+(102.8 ps against 50), clock slew on one pin and 38 slew pins; hold, IR drop
+(0.82% VDD, 1.19% VSS against 2.0%), LVS, equivalence, gate simulation and
+the other checks passed. Scan shift and four-state simulation pass on the
+top's final netlist; flat timing and the targets script fail. No release has
 been made.
 
 The figures below come from the runs named in the last column, recorded under
-runs/. Run slice-route4 was built from commit ef73128 and run top-route6 from
-commit 315b345; the commits after 315b345 change no flow input, so a make run
-from the landing commit rebuilds neither level up to the top's route. The open items are
+runs/. Run slice-route4 was built from commit ef73128 and run top-route7 from
+commit ebb04e4; the commits after ebb04e4 change no flow
+input, so a make run from the landing commit rebuilds neither level. The open items are
 listed in signoff/pending with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +36.3 ps (func), extracted, propagated clocks | slice-route4 |
-| clock, top | the same | routed, extracted parasitics, func at SS: -65.1 ps, -13.3 ps after the ECO's flavour swap (before the ECO's own route, which had not ended); no sign-off run of the current top; sign-off of pass 1 on the earlier RTL: -174.3 ps | top-route6, top-route |
-| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top routed -89.2 ps on extracted parasitics, +10.0 ps after the ECO's hold repair (1,776 buffers, not yet routed); top sign-off of pass 1: -125.7 ps | slice-route4, top-route6, top-route |
+| clock, top | the same | sign-off: setup -123.4 ps (func, SS, 36 endpoints), after the ECO's retried route; +1.5 ps predicted before that route | top-route7 |
+| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top sign-off +5.3 ps (both modes, SS and FF); flat timing -6.0 ps func FF, -9.7 ps shift FF | slice-route4, top-route7 |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
@@ -57,12 +58,12 @@ listed in signoff/pending with their figures.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | slice-route4, top-function in CI on commit e4a8d2e |
 | SLVT share | at most 25% per level | slice 0% (final report), top 0% (LVT and RVT only) | slice-route4, top-route |
 | slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout | slice-route4 |
-| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels 9.72 to 10.15 um | top-route4 to top-route6 |
-| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,743 as placed (tap cells aside), 4,623 hold buffers more after the tree and 1,776 in the routed ECO; 4 x 13,188 + 30,743 = 83,495 as placed | slice-route4, top-route6 |
+| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels between slices 9.72 to 10.15 um; make targets reads 28.18 um from the rebuild buffer u_rebuild.u_buffer0 to u_slice3 against 12 um | top-route4 to top-route7 |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,743 as placed (tap cells aside), 39,246 in its final netlist with 4,623 hold buffers from the tree and 1,782 from the ECO; 4 x 13,188 + 30,743 = 83,495 as placed | slice-route4, top-route7 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174 (scan shift passes); top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk | slice-route4, top-route6 |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS at virus power; top has no sign-off run on the current grid (floorplan estimate at 1.25 times on commit 315b345's grid, trial trial-m8-096: 2.15% VDD, 1.98% VSS; pass 1 sign-off: 1.34% VDD, 1.03% VSS at virus power) | slice-route4, top-route |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: not run on the current design (pass 1 SIGNOFF FAIL) | slice-route4, top-route |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route4, top-route7 |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.816% VDD, 1.193% VSS at virus power; both levels at 1.25 times 1.39% VDD, 1.84% VSS (make targets); estimates, on the SRAM power estimates | slice-route4, top-route7 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: SIGNOFF FAIL (routing top layer, setup; open: port skew, clock slew, signal slew), drc, bench, coverage and mutants not in that run | slice-route4, top-route7 |
 
 ## Building and testing
 
@@ -94,8 +95,8 @@ dates. Every stage leaves its database and log under build/LEVEL/. NUM_THREADS
 (default 8) is pinned, and runs repeat exactly at a fixed thread count. The slice's
 views for the top are build/xtp_slice/xtp_slice.{gds,lef,v} with
 xtp_slice_{ss,tt,ff}.lib; the hand-off views for chip integration are written
-by make handoff (doc/integration.rst). make handoff has run on a routed slice
-only, not yet on a routed top.
+by make handoff (doc/integration.rst). make handoff has run on both levels' final
+databases (runs slice-route4 and top-route7).
 
 ## Tools
 
