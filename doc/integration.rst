@@ -204,7 +204,10 @@ registers, and sign-off requires every port register to lie within 50 ps (5%
 of the period) of that mean at every corner. An SoC register that sends to or
 takes from the block must be clocked at that mean arrival, so the SoC's tree
 must reach clk's pin earlier than those registers by the block's insertion
-delay.
+delay. In the sign-off run of run top-route7 that mean is 452.4 ps at SS,
+344.2 ps at TT and 282.9 ps at FF for clk and 65.3 ps at SS for pclk; clk's
+port registers lie up to 102.8 ps from it at SS, so the 50 ps bound is not
+yet met (signoff/pending).
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
 both clocks. Every input, clocks included, is timed as driven by
@@ -292,7 +295,7 @@ runs in shift.
      - the register port's front end
 
 A chain holds at most 400 flops. In the current build (runs slice-route4
-and top-route6) each slice's ten chains hold 173 or 174 flops (1,733 per
+and top-route7, where make scan-shift passes through every chain) each slice's ten chains hold 173 or 174 flops (1,733 per
 slice), the top's 19 clk chains 395 or 396 and its pclk chain 55, 14,508
 flops in all. The chains are stitched by placement, so their order follows
 the final layout and is given by the netlist.
