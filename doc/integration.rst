@@ -152,10 +152,8 @@ as pins VDD and VSS.
      - every pad that lies wholly inside the die
    * - M9 and M8
      - straps at a pitch of 50/7 um per net: M9 vertical, 1.6 um wide,
-       with a strap under every bump column; M8 horizontal, 0.96 um wide,
-       with the block's own signals between its straps (the nets that cross
-       a slice). A wider M8 strap would need 1.0 um of spacing from a
-       signal beside it, which its gaps cannot give.
+       with a strap under every bump column; M8 horizontal, 1.6 um wide.
+       The block routes no signal on M8 or M9.
    * - M7
      - straps across the die, denser over the slice row and over the rebuild
        buffers

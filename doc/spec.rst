@@ -856,13 +856,17 @@ syndrome logic. Macros are placed R0 or MY only. The kit
 macros have their pins on their own west edge, so the west column of a slice is
 placed MY, and the east column and the two buffers at the top are placed R0.
 
-Slices route on M1 to M6 and the top on M1 to M8. Over a slice the top has
-M7 (vertical) and M8 (horizontal) only, and M8 takes the nets that cross a
-slice between the power mesh's straps. M9 carries power only. This departs from the
-requirements, which give M7 as the top's last layer and M8 and M9 to power
-alone; sign-off's routing check fails on it (run top-route7), and it stands
-open in signoff/pending until the floorplan gives the east-west nets a way
-round the slice row.
+Slices route on M1 to M6 and the top on M1 to M7, as the requirements give;
+M8 and M9 carry power only. Over a slice the top has M7, which runs
+north-south, and nothing else, so a net that crosses the slice row east to
+west does so in the north strip, the south part or at a channel's end. The
+clock tree's stage keeps the channels between slices, and the margins beside
+the outer slices for the clock's own cells, free of cells at the row's height:
+a cell there reaches a cell in another channel only by a detour round the row
+(run top-route7's tree, globally routed on M2 to M7, left 160 overflowed edges
+on each of two clock nets whose buffers stood in channels). From commit
+39fb29a to run top-route7 the top also routed signals and clocks on M8;
+run top-route8 is the first on M2 to M7 (global route without overflow).
 
 
 Power grid and clock tree

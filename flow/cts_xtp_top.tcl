@@ -68,6 +68,58 @@ proc iterm_name {term} {
 }
 
 
+# The top routes to M7, and over a slice only M7, which runs north-south, is free. A cell in a
+# channel between slices, or a clock cell beside the outer slices, reaches a cell in another
+# channel only by a detour round the slice row, and the builder puts the middle levels of the
+# port's tree there, half-way between the north strip and the south part (run top-route7's
+# tree on M2 to M7: 160 overflowed edges on each of clknet_1_0_0_clk and delaybuf_4_clk's net,
+# setup -193.4 ps). Such cells go to the nearer edge of the row, and legalization then places
+# them in the strip or the south part beside it; from there their wires to the other side of the
+# row run north-south.
+proc row_span {} {
+    set x0 {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::blocks} continue
+        set box [$inst getBBox]
+        if {$x0 eq {}} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+proc clear_channels {label} {
+    lassign [row_span] x0 y0 x1 y1
+    set halo [dbu $::macro_halo_um]
+    set moved 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [regexp {^(TAP|FILL|DECAP)} [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        set height [$master getHeight]
+        if {$y + $height <= $y0 - $halo || $y >= $y1 + $halo} continue
+        if {$x < $x0 || $x >= $x1} {
+            # beside the outer slices only the clock's cells leave
+            set clock 0
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {!$clock} continue
+        }
+        if {$y - $y0 < $y1 - $y} {
+            set y [expr {$y0 - $halo - $height}]
+        } else {
+            set y [expr {$y1 + $halo}]
+        }
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock: $label, $moved cells moved out of the slice row's channels"
+}
+
 set clk [$block findNet clk]
 set port [$block findBTerm clk]
 set port_box [$port getBBox]
@@ -162,6 +214,7 @@ foreach sram $srams {
     incr index
 }
 
+clear_channels "tree built"
 detailed_placement
 stage_time legalize_tree $start
 
@@ -239,6 +292,7 @@ balance north $north_root $north_names $top_latency
 balance slices $slice_root $slice_names [expr {$top_latency - $slice_latency}]
 stage_time balance $start
 
+clear_channels "tree balanced"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -286,6 +340,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
 unset_dont_touch [get_nets $gate_nets]
 stage_time repair_hold $start
 
+clear_channels "repairs done"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

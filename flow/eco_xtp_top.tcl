@@ -38,4 +38,63 @@ proc detailed_placement {args} {
     set_placement_padding -instances $names -left 0 -right 0
 }
 
+# Runs top-route6 and top-route7 stopped their ECO route on DRT-1231 in its third iteration, at
+# the same SE pin, and the shared ECO's retry in the same session then routed every net of the
+# die again from its guides (10,174 markers after its first iteration against 2,235 in the
+# first call; 226 markers left after 64 iterations in run top-route7): the stopped router had
+# left the session's routes behind. So each route call here runs in an OpenROAD session of its
+# own (flow/eco_route_xtp_top.tcl) on the database as it stands before the call, and this
+# session keeps its routes. When the router names a pin without access point, the shared ECO
+# takes the wires off the pin's cell's nets inside an incremental global route; there the cell
+# is also mirrored about its vertical axis, which gives its pins new access points while it
+# keeps its site, and the next call routes those nets again.
+set eco_route_call 0
+rename detailed_route eco_route_here
+proc detailed_route {args} {
+    global build
+    write_db $build/8_eco_preroute.odb
+    file delete -force $build/8_eco_routed.odb
+    set log $build/8_eco_route_session_$::eco_route_call.log
+    incr ::eco_route_call
+    set ::env(ECO_ROUTE_ARGS) $args
+    puts "eco: routing in a session of its own, log $log"
+    set failed [catch {exec [info nameofexecutable] -exit flow/eco_route_xtp_top.tcl >& $log} message]
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    # the shared ECO reads the router's lines from this session's output
+    puts $text
+    if {$failed || ![file exists $build/8_eco_routed.odb]} {
+        if {[regexp {Pin (\S+) does not have access point} $text -> pin]} {
+            set ::eco_failed_pin $pin
+        }
+        error "eco: the route session stopped: [lindex [split [string trim $message] \n] end]"
+    }
+    set ::eco_routed_database $build/8_eco_routed.odb
+}
+
+rename global_route eco_global_route
+proc global_route {args} {
+    eco_global_route {*}$args
+    if {"-start_incremental" in $args && [info exists ::eco_failed_pin]} {
+        set pin $::eco_failed_pin
+        unset ::eco_failed_pin
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+            set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            lassign [$inst getLocation] x y
+            $inst setOrient $mirrored
+            $inst setLocation $x $y
+            puts "eco: [$inst getName] mirrored to $mirrored for DRT-1231 at $pin"
+        }
+    }
+}
+
 source flow/eco.tcl
+
+# The stage's own database has every change but the route's; the routed one replaces it.
+if {![info exists eco_routed_database]} {
+    error "eco: no routed database from the route session"
+}
+file rename -force $eco_routed_database $build/8_eco.odb
+puts "eco: $build/8_eco.odb is the route session's database"

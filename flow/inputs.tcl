@@ -35,6 +35,10 @@ switch $stage {
     eco {
         # a level may wrap the shared ECO in a script of its own
         set script [expr {[file exists flow/eco_$design.tcl] ? [list flow/eco_$design.tcl flow/eco.tcl] : "flow/eco.tcl"}]
+        # and route in a session of its own
+        if {[file exists flow/eco_route_$design.tcl]} {
+            lappend script flow/eco_route_$design.tcl
+        }
         set files [concat $common $script flow/extract.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     final {

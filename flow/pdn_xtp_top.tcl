@@ -32,13 +32,11 @@ set strap_pitch [expr {$bump_pitch_um / 7.0}]
 set strap_width 1.6
 set vss_x [expr {$die_width - $bump_pitch_um / 4.0 + $bump_offset_um}]
 set vss_y [expr {$bump_pitch_um / 2.0 + $bump_offset_um}]
-# M8 also carries the top's signals between its straps. The technology LEF's M8 spacing table
-# keeps a wire that runs beside a strap 0.99975 um wide or wider for more than 1.8 um at least
-# 1.0 um from it, which a 1.6 um strap's 1.97 um gaps cannot give: the detailed route of run
-# top-route5 kept 97 to 119 M8 spacing markers on seven nets from its second iteration to its
-# sixth. A strap of 0.96 um needs 0.5 um, which leaves about twenty tracks in each 2.61 um gap. The
-# floorplan IR estimate at 1.25 times virus power rose from 1.98% to 2.15% on VDD with it.
-set m8_strap_width 0.96
+# M8 straps are as wide as M9's. From commit 39fb29a to run top-route7 the top also routed
+# signals on M8, and they were 0.96 um wide so that a wire could pass between two of them under
+# the technology LEF's M8 spacing table (0.5 um beside a strap under 0.99975 um, 1.0 um beside a
+# wider one). The top's signals now end at M7, as the requirements give, and M8 is power alone.
+set m8_strap_width $strap_width
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$strap_pitch / 2 - $m8_strap_width}] \
     -pitch $strap_pitch -offset [strap_offset $vss_y $core_y $strap_pitch] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \

@@ -114,7 +114,7 @@ expect {abs($clock_x - $width / 2) <= 1.0} {clk at $clock_x um on a south edge o
 # routing layers
 expect {[$block getMaxRoutingLayer] > 0 && [$block getMaxRoutingLayer] <= [$top_layer getRoutingLevel]} \
     {signals route up to layer [$block getMaxRoutingLayer]}
-expect {[$top_layer getName] eq "M8"} {signal layers end at [$top_layer getName]}
+expect {[$top_layer getName] eq "M7"} {signal layers end at [$top_layer getName]}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]

@@ -44,8 +44,11 @@ set scan_initial_place_only 1
 
 # placement
 set place_density 0.55
-set signal_layers {M2 M8}
-set clock_layers {M4 M8}
+# The requirements end the top's routing at M7 and give M8 and M9 to power. Over a slice only
+# M7, which runs north-south, is free, so east-west nets take the north strip, the south part
+# or the channels' ends.
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
 
 # clock tree and routing
 set clock_wire_layer M5
@@ -58,7 +61,7 @@ set hold_margin_ps 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 # M2 and M3 take most of the router's markers on the top (12,022 after the first iteration of a
 # trial, 9,600 of them on M2 and M3), while its upper layers stay nearly empty
-set route_adjustments {M2 0.45 M3 0.3 M4 0.15 M5-M8 0.05}
+set route_adjustments {M2 0.45 M3 0.3 M4 0.15 M5-M7 0.05}
 
 # routed ECO
 set eco_routed_repair 1
