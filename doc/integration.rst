@@ -337,12 +337,14 @@ Status
 ======
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
---record and --release (run slice-route4). xtp_top's current layout (run
-top-route7) failed its sign-off run on setup (-123.4 ps), on signals routed on
-M8 above the specification's M7, and on port-register skew, clock slew and
-signal slew; its IR drop, hold, LVS and equivalence passed, and drc was not
-run. The hand-off views of both levels have been written and read back from
-those final databases by make handoff. The items
+--record and --release (run slice-route4). xtp_top's latest layout (run
+top-route8) routes on M2 to M7 as the specification gives, with 0 markers
+after its routed ECO, but misses setup by 186.0 ps and hold by 51.6 ps at FF
+in its final report (runs/top-route8.rst). Run top-route7, which routed
+signals on M8, is the last top layout with a full set of own checks and
+hand-off views. The hand-off views of both levels have been written and read back by make
+handoff from the final databases of runs slice-route4 and top-route7; make
+handoff was not run on run top-route8. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

@@ -282,3 +282,13 @@ markers in sign-off.
      - 226 after the ECO's route
      - 5,710.7 (cells, final)
      - top-route7.rst
+   * - top-route8 (commit 05a2060, slice of slice-route4)
+     - xtp_top
+     - route on M2 to M7 with 0 markers, routed ECO in its own session (0 markers), final, GDS
+     - -186.0 (final, extracted, func, SS); -115.4 at global route
+     - -1,347.8
+     - -39.9 SS, -51.6 FF
+     - 0
+     - 0 after the ECO's route
+     - 6,325.5 (cells, final)
+     - top-route8.rst

@@ -25,31 +25,36 @@ the south-east corner.*
 
 xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
 with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst),
-and `--release` passes there too. xtp_top is not signed off. Run top-route7
-(commit ebb04e4) took run top-route6's route (0 markers) through a routed ECO
-with a setup repair (setup +1.5 ps and hold +10.0 ps before the ECO's route),
-but that route stopped on a pin without access point (DRT-1231), routed every
-net again and ended at 226 markers, so the final layout reads -123.4 ps of
-setup at sign-off (runs/top-route7.rst). Its sign-off run, drc, bench,
-coverage and mutants left out, ended SIGNOFF FAIL: setup, M8 used by signals
-(the specification gives M7 as the top's last layer), port-register skew
-(102.8 ps against 50), clock slew on one pin and 38 slew pins; hold, IR drop
-(0.82% VDD, 1.19% VSS against 2.0%), LVS, equivalence, gate simulation and
-the other checks passed. Scan shift and four-state simulation pass on the
-top's final netlist; flat timing and the targets script fail. No release has
+and `--release` passes there too. The slice part of a `make signoff` from a
+clean checkout of commit 05a2060 (build folder empty, NUM_THREADS=8) rebuilt the
+slice with the same stage stamps and ended SIGNOFF PASS in 1 h 43 min; its
+routed ECO differed from run slice-route4's in a few cells (19 against 23
+changed). xtp_top is not signed off. Run top-route8 (commit 05a2060,
+runs/top-route8.rst) is the first top routed on M2 to M7 only, as the
+requirements give: the tree's stage keeps cells out of the channels between
+slices, global route had no overflow, the route and the routed ECO (now in a
+session of its own, so that a stopped router cannot throw the routes away)
+both ended with 0 markers. Its final layout misses setup by 186.0 ps (hard
+stream inputs slowed by the ECO's hold cells, and a row crossing routed on M3)
+and hold by 51.6 ps at FF. Run top-route7 (commit ebb04e4, runs/top-route7.rst)
+is the last top with a full set of sign-off and own-check figures; the sign-off
+figures of run top-route8 are in its record, and its own checks (scan shift,
+four-state, flat timing, targets) and hand-off were not run. No release has
 been made.
 
 The figures below come from the runs named in the last column, recorded under
-runs/. Run slice-route4 was built from commit ef73128 and run top-route7 from
-commit ebb04e4; the commits after ebb04e4 change no flow
-input, so a make run from the landing commit rebuilds neither level. The open items are
+runs/. Run slice-route4 was built from commit ef73128, run top-route7 from
+commit ebb04e4 and run top-route8 from commit 05a2060; the commits after
+05a2060 change no flow input, so a make run from the landing commit rebuilds
+neither level. Where a row names run top-route7, the figure was not measured
+again on run top-route8. The open items are
 listed in signoff/pending with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +36.3 ps (func), extracted, propagated clocks | slice-route4 |
-| clock, top | the same | sign-off: setup -123.4 ps (func, SS, 36 endpoints), after the ECO's retried route; +1.5 ps predicted before that route | top-route7 |
-| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top sign-off +5.3 ps (both modes, SS and FF); flat timing -6.0 ps func FF, -9.7 ps shift FF | slice-route4, top-route7 |
+| clock, top | the same | final report: setup -186.0 ps (func, SS, hs0_member[2] to arrival0_member[2]); -115.4 ps at global route | top-route8 |
+| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top final report -39.9 ps at SS, -51.6 ps at FF (soft LLR inputs of the slices); flat timing -6.0 ps func FF, -9.7 ps shift FF on run top-route7 | slice-route4, top-route8, top-route7 |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
