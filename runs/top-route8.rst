@@ -184,3 +184,25 @@ global route); balance the gated branches of the port's tree against the
 ungated ones in the tree's stage, which is also the port-register skew; and
 a second routed ECO step, timed on the ECO route's own extracted parasitics,
 for the hold and setup paths that the first one moved.
+
+Sign-off
+========
+
+``signoff run signoff/xtp_top.toml -j 8 --only`` every check but drc, bench,
+coverage, mutants, goals, faults and record, on this layout::
+
+   SIGNOFF FAIL xtp_top (not signed off): 21 passed; failed: routing, slack;
+   open: clocks, electrical
+   fail pending/top_layer: nothing fails under the pending row
+        xtp_top:routing:top_layer: remove the row
+   fail setup/func/SS: -0.20216 ns, hs0_member[2] to arrival0_member[2]; 38 of 17215 endpoints miss
+   fail output_setup/func/SS: -0.004394 ns, u_slice1/scan_out[6] to scan_out[16]; 2 of 1259
+   fail hold/func/FF: -0.051581 ns, u_soft_launch1.llr_q[31] to u_slice1/soft_llr[31]; 520 of 17209
+   fail port_skew/func/SS/clk: 0.11451 ns, rb_last at 0.5854, mean 0.4709; 110 of 3370
+   fail slew/func/TT: 123.23 ps, u_soft_port.port_beat_q[6]/CLK; 2 of 7576 pins
+   fail slew/func/SS: 96 pins over; worst wire9261/A 0.7688 ns
+   pass: lvs, ir, gatesim, rtl, power (282.95 mW), constrained, sdc, exceptions
+
+So the routing check passes its layer item: no net of the top lies above M7.
+The top_layer pending row is removed. The own checks and make handoff were
+not run on this layout.
