@@ -68,7 +68,7 @@ listed in signoff/pending with their figures.
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route4, top-route7 |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.816% VDD, 1.193% VSS at virus power; both levels at 1.25 times 1.39% VDD, 1.84% VSS (make targets); estimates, on the SRAM power estimates | slice-route4, top-route7 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: SIGNOFF FAIL (routing top layer, setup; open: port skew, clock slew, signal slew), drc, bench, coverage and mutants not in that run | slice-route4, top-route7 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: SIGNOFF FAIL on run top-route8 (setup -202.2 ps, hold -51.6 ps at FF, scan_out setup -4.4 ps; open: port skew, clock slew, signal slew; no net above M7), drc, bench, coverage and mutants not in that run | slice-route4, top-route8 |
 
 ## Building and testing
 
