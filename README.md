@@ -34,9 +34,11 @@ runs/top-route8.rst) is the first top routed on M2 to M7 only, as the
 requirements give: the tree's stage keeps cells out of the channels between
 slices, global route had no overflow, the route and the routed ECO (now in a
 session of its own, so that a stopped router cannot throw the routes away)
-both ended with 0 markers. Its final layout misses setup by 186.0 ps (hard
-stream inputs slowed by the ECO's hold cells, and a row crossing routed on M3)
-and hold by 51.6 ps at FF. Run top-route7 (commit ebb04e4, runs/top-route7.rst)
+both ended with 0 markers. Its sign-off run (drc, bench, coverage and
+mutants left out) ended SIGNOFF FAIL: setup -202.2 ps (hard stream inputs
+slowed by the ECO's hold cells, and a row crossing routed on M3), hold -51.6 ps
+at FF, scan_out setup -4.4 ps; open: port skew 114.5 ps, clock slew and signal
+slew; no net lies above M7, and IR, LVS and gate simulation pass. Run top-route7 (commit ebb04e4, runs/top-route7.rst)
 is the last top with a full set of sign-off and own-check figures; the sign-off
 figures of run top-route8 are in its record, and its own checks (scan shift,
 four-state, flat timing, targets) and hand-off were not run. No release has
@@ -53,8 +55,8 @@ listed in signoff/pending with their figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +36.3 ps (func), extracted, propagated clocks | slice-route4 |
-| clock, top | the same | final report: setup -186.0 ps (func, SS, hs0_member[2] to arrival0_member[2]); -115.4 ps at global route | top-route8 |
-| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top final report -39.9 ps at SS, -51.6 ps at FF (soft LLR inputs of the slices); flat timing -6.0 ps func FF, -9.7 ps shift FF on run top-route7 | slice-route4, top-route8, top-route7 |
+| clock, top | the same | sign-off: setup -202.2 ps (func, SS, 38 endpoints, hs0_member[2] to arrival0_member[2]); final report -186.0 ps; -115.4 ps at global route | top-route8 |
+| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top sign-off -39.9 ps at SS, -51.6 ps at FF (soft LLR inputs of the slices, 520 endpoints); flat timing -6.0 ps func FF, -9.7 ps shift FF on run top-route7 | slice-route4, top-route8, top-route7 |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
