@@ -226,6 +226,274 @@ set_clock_wires
 free_scan_enable
 estimate_parasitics -placement
 
+# Gated branches. The builder balances a clock gate's subtree against the ungated registers only
+# coarsely: in run top-route8 the registers behind the hard ports' gates (command1_group[0])
+# were clocked at 361.1 ps after the tree and the ungated tracker registers
+# (u_tracker.u_word_maps.land1_group_q[0]) at 553.9 ps, which took 3,830 hold buffers in its
+# routed ECO and gave 114.5 ps of port-register skew at sign-off. Each gate's registers are
+# found through the buffers below it and balanced against the mean of the ungated registers:
+# a gate whose registers' mean lies early gets delay buffers ahead of its clock pin, and one
+# that lies late is first moved to an earlier tap (below).
+proc is_clock_gate {inst} {
+    return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+# the register clock pins fed by a gate's output through buffers and inverters
+proc gate_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [is_clock_gate $inst]} continue
+            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } else {
+                lappend sinks [iterm_name $term]
+            }
+        }
+    }
+    return $sinks
+}
+# The builder takes a clock gate for a sink and clusters it by place. In a trial of this tree on
+# run top-route8's placement the gates of u_soft_launch2 and u_soft_launch3, in the north strip,
+# hung on a leaf in the south part 190 um away: 475 to 515 ps of slew at their clock pins, 246 ps
+# through each gate, and their 257 registers 200 ps after the ungated ones. A gate whose driver
+# stands farther than gate_tap_um away, or whose registers are late, moves to the ungated clock
+# buffer within four times that reach whose output best suits the gate's subtree (early rather
+# than late, since the balancing below can only delay), through a repeater beside the gate when
+# the buffer stands beyond gate_tap_um. On that trial the two gates' registers came to -2.7 ps
+# and -20.3 ps from the ungated mean before balancing.
+proc pin_arrival {name} {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    if {![dict exists $arrival clk ss]} {
+        return {}
+    }
+    return [expr {1e12 * [dict get $arrival clk ss]}]
+}
+proc gate_subtree_cells {gate} {
+    set cells {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                dict set cells [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+proc retap_gates {target} {
+    sta::worst_slack_cmd max
+    set gates {}
+    set gated_cells {}
+    foreach inst [$::block getInsts] {
+        if {[is_clock_gate $inst]} {
+            lappend gates $inst
+            set gated_cells [dict merge $gated_cells [gate_subtree_cells $inst]]
+        }
+    }
+    # ungated clock buffers, off the slices' and the SRAMs' own branches
+    set taps {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [dict exists $gated_cells $name]} continue
+        if {[regexp {^clkbuf_(slices|sram)} $name]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        set net [$out getNet]
+        if {[$net getSigType] ne "CLOCK" && ![regexp {clk} [$net getName]]} continue
+        if {[regexp {^clk_slices} [$net getName]]} continue
+        set arrival [pin_arrival $name/Y]
+        if {$arrival eq {}} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list $inst $x $y $arrival]
+    }
+    set near [dbu $::gate_tap_um]
+    set reach [dbu [expr {4 * $::gate_tap_um}]]
+    set moved 0
+    set repeaters {}
+    foreach gate $gates {
+        set name [$gate getName]
+        set clock_term [$gate findITerm CLK]
+        set output [[$clock_term getNet] getFirstOutput]
+        if {$output eq "NULL"} continue
+        set sinks [gate_sinks $gate]
+        if {![llength $sinks]} continue
+        lassign [$gate getLocation] gx gy
+        lassign [[$output getInst] getLocation] dx dy
+        set far [expr {abs($gx - $dx) + abs($gy - $dy)}]
+        # Lateness is dear, since only delay can be added; earliness costs a delay buffer for
+        # each 24 ps. The gate's subtree is counted with the gate at its delay with a clean clock
+        # slew (50 ps at SS), a tap's wire at 0.3 ps a micron, and a tap beyond gate_tap_um
+        # drives the gate through a repeater of its own beside it (25 ps).
+        set now [expr {[mean_latency $sinks] - $target}]
+        set subtree [expr {[mean_latency $sinks] - [pin_arrival $name/GCLK] + 50.0}]
+        set cost_now [expr {$now < 0 ? -$now : 4 * $now}]
+        set best {}
+        foreach tap $taps {
+            lassign $tap inst x y arrival
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$distance > $reach || $inst eq [$output getInst]} continue
+            set late [expr {$arrival + $subtree + 0.3 * [um $distance] + ($distance > $near ? 25.0 : 0.0) - $target}]
+            set cost [expr {$late < 0 ? -$late : 4 * $late}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $inst $arrival $late $distance]
+            }
+        }
+        # a near driver is kept unless the registers are late: early ones get delay buffers below
+        if {$far <= $near && $now <= 3 * $::clock_balance_ps} continue
+        if {![llength $best] || [lindex $best 0] > $cost_now - 4 * $::clock_balance_ps} continue
+        lassign $best cost tap arrival late distance
+        $clock_term disconnect
+        set tap_net [[$tap findITerm Y] getNet]
+        $clock_term connect $tap_net
+        if {$distance > $near} {
+            lappend repeaters [list $name [$tap_net getName] [um $gx] [um $gy]]
+        }
+        puts [format "clock: gate %s moved from %s (%.1f um away, registers %+.1f ps from the mean) to %s (%.1f um away%s, output at %.1f ps, registers expected %+.1f ps)" \
+            $name [[$output getInst] getName] [um $far] $now [$tap getName] [um $distance] \
+            [expr {$distance > $near ? ", through a repeater" : ""}] $arrival $late]
+        incr moved
+    }
+    # Each repeater is placed beside its gate and legalized with the rest. (Put in by
+    # insert_buffer here, the next insert_buffer stopped on EST-0104.)
+    foreach repeater $repeaters {
+        lassign $repeater name net x y
+        set gate [$::block findInst $name]
+        set clock_term [$gate findITerm CLK]
+        $clock_term disconnect
+        set tap [clock_net ${name}_tap]
+        place_buffer ${name}_repeater $::clock_root_buffer $x $y [$::block findNet $net] $tap
+        $clock_term connect $tap
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock: $moved clock gates moved to a nearer clock buffer, [llength $repeaters] through a repeater"
+}
+
+proc mean_or_none {pins} {
+    if {![llength $pins]} {
+        return {}
+    }
+    return [mean_latency $pins]
+}
+proc balance_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[is_clock_gate $inst]} {
+            set sinks [gate_sinks $inst]
+            if {[llength $sinks]} {
+                dict set gates [$inst getName] $sinks
+            }
+        }
+    }
+    # the reference is the mean of every register that no gate feeds
+    set gated {}
+    dict for {name sinks} $gates {
+        foreach pin $sinks {
+            dict set gated $pin 1
+        }
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    set free {}
+    dict for {pin corners} $pins {
+        set label [sta::get_full_name $pin]
+        if {![dict exists $gated $label]} {
+            lappend free $label
+        }
+    }
+    set target [mean_latency $free]
+    puts [format "clock: %d clock gates feed %d registers; %d ungated registers at %.1f ps mean" \
+        [dict size $gates] [dict size $gated] [llength $free] $target]
+    retap_gates $target
+    dict for {name sinks} $gates {
+        puts [format "clock: gate %s, %d registers at %.1f ps before balancing" $name [llength $sinks] [mean_latency $sinks]]
+    }
+    # a delay buffer's delay, taken high at first so that no gate overshoots
+    set step 30.0
+    set added [dict create]
+    set raised [dict create]
+    for {set round 0} {$round < 5} {incr round} {
+        set before {}
+        set count 0
+        set this_round {}
+        dict for {name sinks} $gates {
+            set latency [mean_latency $sinks]
+            dict set before $name $latency
+            set gate [$::block findInst $name]
+            set clock_term [$gate findITerm CLK]
+            set so_far [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+            if {$latency < $target - $::clock_balance_ps} {
+                set wanted [expr {min(int(round(($target - $latency) / $step)), $::clock_delay_limit - $so_far)}]
+                for {set index 0} {$index < $wanted} {incr index} {
+                    lassign [$gate getLocation] x y
+                    insert_buffer -buffer_cell $::clock_delay_buffer -net [[$clock_term getNet] getName] \
+                        -load_pins [get_pins $name/CLK] -location [list [um $x] [um $y]] \
+                        -buffer_name ${name}_delay[expr {$so_far + $index}] -net_name ${name}_delay[expr {$so_far + $index}]
+                    set clock_term [$gate findITerm CLK]
+                }
+                dict set added $name [expr {$so_far + $wanted}]
+                if {$wanted > 0} {
+                    dict set this_round $name $wanted
+                }
+                incr count $wanted
+            } elseif {$latency > $target + 3 * $::clock_balance_ps && ![dict exists $raised $name] && !$so_far} {
+                # one level up: the net that feeds the buffer that drives this gate
+                set output [[$clock_term getNet] getFirstOutput]
+                set driver [expr {$output eq "NULL" ? "NULL" : [$output getInst]}]
+                if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                    set upper [[$driver findITerm A] getNet]
+                    if {$upper ne "NULL" && [$upper getName] ne "clk"} {
+                        $clock_term disconnect
+                        $clock_term connect $upper
+                        dict set raised $name 1
+                        incr count
+                    }
+                }
+            }
+        }
+        if {!$count} break
+        estimate_parasitics -placement
+        # the delay of one added buffer, read from the gates that got some this round
+        set moved 0.0
+        set buffers 0
+        dict for {name count_now} $this_round {
+            set moved [expr {$moved + [mean_latency [dict get $gates $name]] - [dict get $before $name]}]
+            incr buffers $count_now
+        }
+        if {$buffers && $moved > $buffers * 2.0} {
+            set step [expr {$moved / $buffers}]
+        }
+        puts [format "clock: gate balance round %d, %d changes, %.1f ps a delay buffer" $round $count $step]
+    }
+    dict for {name sinks} $gates {
+        set got [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+        puts [format "clock: gate %s, %d registers at %.1f ps against %.1f ps, %d delay buffers%s" $name \
+            [llength $sinks] [mean_latency $sinks] $target $got [expr {[dict exists $raised $name] ? ", one level up" : ""}]]
+    }
+}
+balance_gates
+stage_time balance_gates $start
+
 # The slices' registers sit between their view's min_clock_tree_path and max_clock_tree_path
 # behind the clock pin. Their midpoint at SS is balanced against the top's mean.
 proc view_latency {file} {

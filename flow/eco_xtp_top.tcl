@@ -28,6 +28,19 @@ proc repair_design {args} {
     report "after the setup repair"
 }
 
+# The hold repair reads the parasitics of the route before the ECO, where the nets that it adds
+# have no wires: in run top-route8 two HB4xp67 delay cells on hs0_member[2] cost 262 ps and
+# 289 ps once routed, and setup fell from -39.1 ps to -186.0 ps. Its buffers keep 20 ps of setup
+# slack here, and the second round (flow/eco2_xtp_top.tcl) reads the routed result.
+set eco_hold_setup_margin_ps 20
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+    if {"-hold" in $args} {
+        lappend args -setup_margin $::eco_hold_setup_margin_ps
+    }
+    eco_repair_timing {*}$args
+}
+
 rename detailed_placement eco_legalize
 proc detailed_placement {args} {
     set added [lmap inst $::changed {expr {[dict exists $::before [$inst getName]] ? [continue] : $inst}}]

@@ -14,6 +14,10 @@ free_scan_enable
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+# a level may add its own region adjustments or routing rules here
+if {[file exists flow/global_route_$design.tcl]} {
+    source flow/global_route_$design.tcl
+}
 # A few hundred overflows stay in the middle of the slice's north band, where its port registers
 # meet the channel mouth. The detailed router clears them, so global routing goes on past them.
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build/7_congestion.rpt -verbose

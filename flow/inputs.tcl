@@ -28,6 +28,9 @@ switch $stage {
     }
     grt {
         set files [concat $common flow/global_route.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
+        if {[file exists flow/global_route_$design.tcl]} {
+            lappend files flow/global_route_$design.tcl
+        }
     }
     route {
         set files [concat $common flow/detail_route.tcl]

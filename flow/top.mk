@@ -28,19 +28,22 @@ TOP_CTS := $(call top_stamp,cts,$(TOP_PLACE))
 TOP_GRT := $(call top_stamp,grt,$(TOP_CTS))
 TOP_ROUTE := $(call top_stamp,route,$(TOP_GRT))
 TOP_ECO := $(call top_stamp,eco,$(TOP_ROUTE))
-TOP_FINAL := $(call top_stamp,final,$(TOP_ECO))
+TOP_ECO2 := $(call top_stamp,eco2,$(TOP_ECO),flow/eco2_$(TOP).tcl flow/eco_route_$(TOP).tcl flow/extract.tcl $(TOP_COMMON) \
+    constraints/$(TOP).sdc $(wildcard constraints/$(TOP)/*.sdc) /opt/signoff/sdc.tcl)
+TOP_FINAL := $(call top_stamp,final,$(TOP_ECO2))
 TOP_GDS := $(call top_stamp,gds,$(TOP_FINAL))
 TOP_FINAL_REPORT := $(call top_stamp,final_report,$(TOP_FINAL))
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-bumps top-scan top-ir top-place top-report top-check top-early
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-final-report
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-final top-gds top-final-report
 
 top: top-gds top-final-report top-ir top-check
 top-cts: $(TOP_CTS)
 top-grt: $(TOP_GRT)
 top-route: $(TOP_ROUTE)
 top-eco: $(TOP_ECO)
+top-eco2: $(TOP_ECO2)
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 top-final-report: $(TOP_FINAL_REPORT)
@@ -119,9 +122,17 @@ $(TOP_ROUTE): $(TOP_GRT)
 $(TOP_ECO): $(TOP_ROUTE)
 	$(call run_top,8_extract,EXTRACT_STAGE=8_route openroad -exit flow/extract.tcl)
 	$(call run_top,8_eco,openroad -exit flow/eco_$(TOP).tcl)
+	cp $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco1.odb
 	$(call top_done,eco)
 
-$(TOP_FINAL): $(TOP_ECO)
+# a second round on the first one's routed and extracted database (flow/eco2_xtp_top.tcl); it
+# writes 8_eco.odb again, from its own copy of the first round's, 8_eco1.odb
+$(TOP_ECO2): $(TOP_ECO)
+	$(call run_top,8_eco1_extract,EXTRACT_STAGE=8_eco1 openroad -exit flow/extract.tcl)
+	$(call run_top,8_eco2,openroad -exit flow/eco2_$(TOP).tcl)
+	$(call top_done,eco2)
+
+$(TOP_FINAL): $(TOP_ECO2)
 	$(call run_top,9_final,openroad -exit flow/final.tcl)
 	$(call run_top,9_extract,EXTRACT_STAGE=9_final openroad -exit flow/extract.tcl)
 	$(call top_done,final)

@@ -57,11 +57,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 16
 set clock_balance_ps 10
+set gate_tap_um 40.0
 set hold_margin_ps 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 # M2 and M3 take most of the router's markers on the top (12,022 after the first iteration of a
 # trial, 9,600 of them on M2 and M3), while its upper layers stay nearly empty
 set route_adjustments {M2 0.45 M3 0.3 M4 0.15 M5-M7 0.05}
+# M2 and M3 in the channels between slices serve only nets that cross the row, and are kept
+# for none; the global route gets more congestion iterations (flow/global_route_xtp_top.tcl)
+set channel_route_adjustments {M2 1.0 M3 1.0}
+set grt_congestion_iterations 50
 
 # routed ECO
 set eco_routed_repair 1
