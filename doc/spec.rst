@@ -867,6 +867,11 @@ a cell there reaches a cell in another channel only by a detour round the row
 on each of two clock nets whose buffers stood in channels). From commit
 39fb29a to run top-route7 the top also routed signals and clocks on M8;
 run top-route8 is the first on M2 to M7 (global route without overflow).
+The channels between slices hold no cell and no slice pin (the slices' pins
+are all on their north and south edges, on M5), so the top's global route
+gives their M2 and M3 no capacity, and nets that cross the row there take M5
+and M7, whose resistance per micron is lower (flow/global_route_xtp_top.tcl;
+in run top-route8 one crossing of 187 um laid on M3 took 310 ps).
 
 
 Power grid and clock tree
@@ -913,7 +918,16 @@ slice row the M7 to M9 straps are denser than over the rest of the top, and the
 drop is estimated on the floorplan with the bump sources before placement.
 
 The clock enters at the middle of the south edge. The top's clock tree is
-balanced to the slices' insertion delay as given by their Liberty views.
+balanced to the slices' insertion delay as given by their Liberty views. The
+tree builder takes each of the top's 23 clock gates for a sink, so the
+registers behind a gate can lie well before or after the ungated ones (in run
+top-route8 the registers behind a hard port's gate at 361.1 ps, the ungated
+tracker registers at 553.9 ps). After the tree is built, the tree's stage
+(flow/cts_xtp_top.tcl) measures the registers behind each gate against the
+mean of the ungated registers at SS: a gate that hangs far from its driver, or
+whose registers are late, is moved to an earlier ungated clock buffer (through
+a repeater beside the gate when that buffer stands more than 40 um away), and
+a gate whose registers are early gets delay buffers ahead of its clock pin.
 
 
 Sizes and margins

@@ -292,3 +292,13 @@ markers in sign-off.
      - 0 after the ECO's route
      - 6,325.5 (cells, final)
      - top-route8.rst
+   * - slice-route5 (commit e168d93, empty build folder)
+     - xtp_slice
+     - GDS and sign-off with --record and --release
+     - +30.4 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 1,743.9
+     - slice-route5.rst
