@@ -78,7 +78,7 @@ the rebuild unit with both 256x128 macros east and the group tracker and
 register port south. Each slice takes its part of the soft bus straight down
 from the north pins above it.
 
-The current floorplan (runs top-outline to top-route6) is 413.856 x
+The current floorplan (runs top-outline to top-route9) is 413.856 x
 318.330 um, with the two 256x128 macros side by side at the south-east
 corner. The size can change until the top is signed off.
 
@@ -202,10 +202,11 @@ registers, and sign-off requires every port register to lie within 50 ps (5%
 of the period) of that mean at every corner. An SoC register that sends to or
 takes from the block must be clocked at that mean arrival, so the SoC's tree
 must reach clk's pin earlier than those registers by the block's insertion
-delay. In the sign-off run of run top-route7 that mean is 452.4 ps at SS,
-344.2 ps at TT and 282.9 ps at FF for clk and 65.3 ps at SS for pclk; clk's
-port registers lie up to 102.8 ps from it at SS, so the 50 ps bound is not
-yet met (signoff/pending).
+delay. In the sign-off run of run top-route9 that mean is 485.2 ps at SS,
+371.9 ps at TT and 307.9 ps at FF for clk and 66.3 ps at SS for pclk; clk's
+port registers lie up to 84.7 ps from it at SS and 109.3 ps at FF (the
+rebuild unit's registers), so the 50 ps bound is not yet met
+(signoff/pending).
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
 both clocks. Every input, clocks included, is timed as driven by
@@ -292,8 +293,8 @@ runs in shift.
      - pclk
      - the register port's front end
 
-A chain holds at most 400 flops. In the current build (runs slice-route4
-and top-route7, where make scan-shift passes through every chain) each slice's ten chains hold 173 or 174 flops (1,733 per
+A chain holds at most 400 flops. In the current build (runs slice-route5
+and top-route9, where make scan-shift passes through every chain) each slice's ten chains hold 173 or 174 flops (1,733 per
 slice), the top's 19 clk chains 395 or 396 and its pclk chain 55, 14,508
 flops in all. The chains are stitched by placement, so their order follows
 the final layout and is given by the netlist.
@@ -337,14 +338,14 @@ Status
 ======
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
---record and --release (run slice-route4). xtp_top's latest layout (run
-top-route8) routes on M2 to M7 as the specification gives, with 0 markers
-after its routed ECO, but misses setup by 186.0 ps and hold by 51.6 ps at FF
-in its final report (runs/top-route8.rst). Run top-route7, which routed
-signals on M8, is the last top layout with a full set of own checks and
-hand-off views. The hand-off views of both levels have been written and read back by make
-handoff from the final databases of runs slice-route4 and top-route7; make
-handoff was not run on run top-route8. The items
+--record and with --release (runs slice-route4 and slice-route5). xtp_top's
+latest layout (run top-route9, commit e168d93) routes on M2 to M7 as the
+specification gives, with 0 markers after both routed ECO rounds, and meets
+hold at every corner, but misses setup by 189.8 ps on the four paths from the
+tracker to the soft launch registers, and port skew, two clock pins' slew and
+18 signal pins' slew stay open (runs/top-route9.rst). The hand-off views of
+both levels have been written and read back by make handoff from the final
+databases of runs slice-route5 and top-route9. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

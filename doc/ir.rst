@@ -91,13 +91,14 @@ shows the worst drop of the nodes in it, and a cross marks the worst node.
 Results
 =======
 
-The slice's figures come from the sign-off run of run slice-route4 (commit
-ef73128) and the top's from the sign-off run of run top-route7 (commit
-ebb04e4), whose ir check passed within the top's share of 2.0%. That run
-failed on other checks (runs/top-route7.rst), so the top's static drop is
-measured on its current grid, outline and RTL but the top is not signed off.
-``make targets`` on these two runs adds the levels to 1.39% on VDD and 1.84%
-on VSS at 1.25 times virus power, against 3%.
+The slice's figures come from the sign-off run of run slice-route5 (commit
+e168d93, the floorplan and grid of run slice-route4, with the same drop) and the top's from
+the sign-off run of run top-route9 (commit e168d93), whose ir check passed
+within the top's share of 2.0%. That run failed on other checks
+(runs/top-route9.rst), so the top's static drop is measured on its current
+grid, outline and RTL but the top is not signed off. ``make targets`` on these
+two runs adds the levels to 1.29% on VDD and 1.58% on VSS at 1.25 times virus
+power, against 3%.
 
 .. list-table::
    :header-rows: 1
@@ -112,40 +113,40 @@ on VSS at 1.25 times virus power, against 3%.
      - VDD
      - 2.05 mV, 0.294%
      - 0.37%
-     - clkbuf_leaf_0_clk (23.06, 54.54 um), run slice-route4
+     - clkbuf_leaf_0_clk (23.06, 54.54 um), run slice-route5
    * - xtp_slice
      - VSS
      - 1.95 mV, 0.278%
      - 0.35%
-     - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route4
+     - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route5
    * - xtp_top
      - VDD
-     - 5.71 mV, 0.816%
-     - 1.02%
-     - clkbuf_sram_0 (368.77, 87.75 um), run top-route7
+     - 5.20 mV, 0.742%
+     - 0.93%
+     - place7179 (370.14, 87.75 um), run top-route9
    * - xtp_top
      - VSS
-     - 8.35 mV, 1.193%
-     - 1.49%
-     - wire9163 (406.46, 189.00 um), run top-route7
+     - 6.89 mV, 0.984%
+     - 1.23%
+     - place7431 (412.07, 90.18 um), run top-route9
    * - both levels
      - VDD
      -
-     - 0.37% + 1.02% = 1.39%
-     - make targets, runs slice-route4 and top-route7
+     - 0.37% + 0.93% = 1.29%
+     - make targets, runs slice-route5 and top-route9
    * - both levels
      - VSS
      -
-     - 0.35% + 1.49% = 1.84%
-     - make targets, runs slice-route4 and top-route7
+     - 0.35% + 1.23% = 1.58%
+     - make targets, runs slice-route5 and top-route9
 
 .. image:: ir_xtp_slice_VDD.png
    :width: 45%
-   :alt: xtp_slice VDD drop, run slice-route4
+   :alt: xtp_slice VDD drop, run slice-route5
 
 .. image:: ir_xtp_slice_VSS.png
    :width: 45%
-   :alt: xtp_slice VSS drop, run slice-route4
+   :alt: xtp_slice VSS drop, run slice-route5
 
 The slice meets its share of 0.4% on both rails. Its worst spots are the clock
 leaf buffers of the syndrome flops, which stand in the two channels between
@@ -174,26 +175,30 @@ judged by sign-off's ir check:
        syndrome channels, over the macros' rows only
      - 0.294% / 0.278%
 
-The top's maps below are those of run top-route7, drawn by make ir-maps'
+The top's maps below are those of run top-route9, drawn by make ir-maps'
 script from its sign-off run's voltage files.
 
 .. image:: ir_xtp_top_VDD.png
    :width: 45%
-   :alt: xtp_top VDD drop, run top-route7
+   :alt: xtp_top VDD drop, run top-route9
 
 .. image:: ir_xtp_top_VSS.png
    :width: 45%
-   :alt: xtp_top VSS drop, run top-route7
+   :alt: xtp_top VSS drop, run top-route9
 
-At the top the drop lies in the channels between the slices and in the strip
-east of slice 3, where the top's cells stand between two slices' edges; why
-the grid feeds them worse there has not been analysed. The worst VSS node is a
-buffer of the rebuild path (wire9163) in that east strip, and the worst VDD
-node the clock buffer of a rebuild SRAM (clkbuf_sram_0) beside the two
-256x128 buffers. The south part, where most of the top's cells stand, reads
-below 0.2%. No grid change was made for these spots in this run: the grid is
-that of run top-route6 (0.96 um M8 straps), and the top meets its share with
-0.8 points to spare on VSS at virus power.
+At the top the drop lies along the south edge of the slice row, in the
+channels between the slices, and in the strip east of the eastern rebuild
+buffer. The worst VSS node (place7431, a placement buffer at 412.1, 90.2 um)
+stands at the die's east edge above that buffer, and the worst VDD node
+(place7179, 370.1, 87.8 um) just west of the two buffers: cells that the
+macros' halos and the die's edge leave with few straps around them. The
+south part, where most of the top's cells stand, reads below 0.2%. Against
+run top-route7 (0.816% VDD, 1.193% VSS) the drop is lower; since then the M8
+straps went back to 1.6 um (run top-route8) and the top has fewer cells
+(38,078 against 39,246), and which of the two lowered it was not measured.
+Why the grid feeds the east strip worse has not been analysed, and no grid
+change was made for these spots: the top meets its share with 1.0 point to
+spare on VSS at virus power.
 
 
 Estimates

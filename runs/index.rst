@@ -302,3 +302,13 @@ markers in sign-off.
      - 0
      - 1,743.9
      - slice-route5.rst
+   * - top-route9 (commit e168d93, empty build folder, slice of slice-route5)
+     - xtp_top
+     - route (0 markers), two routed ECO rounds (0 markers), final, GDS, sign-off with every check
+     - -189.8 (final and sign-off, func, SS); -22.6 at global route
+     - -578.3
+     - +6.3 FF, +10.1 SS (final); hold met at sign-off
+     - 0
+     - 0 after each ECO round's route; drc passes at sign-off
+     - 5,627.8 (cells, final)
+     - top-route9.rst

@@ -10,67 +10,65 @@ xtp_slice, with 34 SRAM macros in all. The specification is doc/spec.rst, the
 ports and registers are doc/interface.rst, and the plan's review is
 doc/design_review.rst.
 
-<img src="runs/xtp_slice_route4.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_outline_place.png" width="320" alt="xtp_top placed">
+<img src="runs/xtp_slice_route4.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_route9.png" width="320" alt="xtp_top routed">
 
 *xtp_slice as routed in run slice-route4 (left, drawn by flow/report.tcl from
 the final database): the four 64x256 state macros
 in two columns with the soft lanes in the channel between them, the soft port
 registers along the north edge, the four 128x64 syndrome macros in the south
-part. xtp_top as placed in run top-outline (right): the four slices in a row
-under the north strip of soft exchange registers, the hard ports, tracker and
-rebuild logic below them, and the two 256x128 rebuild buffers side by side at
-the south-east corner.*
+part. xtp_top as routed in run top-route9 (right, drawn the same way): the
+four slices in a row under the north strip of soft exchange registers, the
+hard ports, tracker and rebuild logic below them, and the two 256x128 rebuild
+buffers side by side at the south-east corner.*
 
 ## Status
 
 xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
-with SIGNOFF PASS on run slice-route4 (commit ef73128, runs/slice-route4.rst),
-and `--release` passes there too. The slice part of a `make signoff` from a
-clean checkout of commit 05a2060 (build folder empty, NUM_THREADS=8) rebuilt the
-slice with the same stage stamps and ended SIGNOFF PASS in 1 h 43 min; its
-routed ECO differed from run slice-route4's in a few cells (19 against 23
-changed). xtp_top is not signed off. Run top-route8 (commit 05a2060,
-runs/top-route8.rst) is the first top routed on M2 to M7 only, as the
-requirements give: the tree's stage keeps cells out of the channels between
-slices, global route had no overflow, the route and the routed ECO (now in a
-session of its own, so that a stopped router cannot throw the routes away)
-both ended with 0 markers. Its sign-off run (drc, bench, coverage and
-mutants left out) ended SIGNOFF FAIL: setup -202.2 ps (hard stream inputs
-slowed by the ECO's hold cells, and a row crossing routed on M3), hold -51.6 ps
-at FF, scan_out setup -4.4 ps; open: port skew 114.5 ps, clock slew and signal
-slew; no net lies above M7, and IR, LVS and gate simulation pass. Run top-route7 (commit ebb04e4, runs/top-route7.rst)
-is the last top with a full set of sign-off and own-check figures; the sign-off
-figures of run top-route8 are in its record, and its own checks (scan shift,
-four-state, flat timing, targets) and hand-off were not run. No release has
-been made.
+with SIGNOFF PASS on run slice-route5 (commit e168d93, runs/slice-route5.rst),
+the slice rebuilt by make from an empty build folder, and `--release` passes
+there too; run slice-route4 (commit ef73128) was the first. xtp_top is not
+signed off. Run top-route9 (commit e168d93, runs/top-route9.rst), built by
+make from the same empty build folder, routes on M2 to M7 with 0 markers after
+its route and after each of its two routed ECO rounds. Its sign-off run, with
+every check, ended SIGNOFF FAIL on two pending rows (hold and output setup)
+under which nothing failed any more; they have been removed, and a run of the
+slack and electrical checks alone on the same layout then read both open.
+Open: setup misses by 189.8 ps on five endpoints (the tracker's decision to
+the four soft launch registers across the slice row), port skew (84.7 ps at
+SS, 109.3 ps at FF against 50 ps), the slew of two clock pins (68.7 ps at TT
+against 60 ps) and of 18 signal pins, and the top's record. Hold, output
+timing, routing, drc, lvs, IR, power, gate simulation, bench, coverage and
+mutants pass. The own checks and
+make handoff ran on runs slice-route5 and top-route9: scan-shift,
+four-state and handoff pass, flat-timing and targets fail (signoff/pending).
+No release has been made.
 
 The figures below come from the runs named in the last column, recorded under
-runs/. Run slice-route4 was built from commit ef73128, run top-route7 from
-commit ebb04e4 and run top-route8 from commit 05a2060; the commits after
-05a2060 change no flow input, so a make run from the landing commit rebuilds
-neither level. Where a row names run top-route7, the figure was not measured
-again on run top-route8. The open items are
-listed in signoff/pending with their figures.
+runs/. Runs slice-route5 and top-route9 were built from commit e168d93, run
+slice-route4 from commit ef73128 and run top-route7 from commit ebb04e4; the
+commits after e168d93 change no flow input, so a make run from the landing
+commit rebuilds neither level. The open items are listed in signoff/pending
+with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +36.3 ps (func), extracted, propagated clocks | slice-route4 |
-| clock, top | the same | sign-off: setup -202.2 ps (func, SS, 38 endpoints, hs0_member[2] to arrival0_member[2]); final report -186.0 ps; -115.4 ps at global route | top-route8 |
-| hold | met at SS and FF | slice sign-off +2.7 ps at FF; top sign-off -39.9 ps at SS, -51.6 ps at FF (soft LLR inputs of the slices, 520 endpoints); flat timing -6.0 ps func FF, -9.7 ps shift FF on run top-route7 | slice-route4, top-route8, top-route7 |
+| clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +30.4 ps (func), extracted, propagated clocks | slice-route5 |
+| clock, top | the same | sign-off: setup -189.8 ps (func, SS, 5 endpoints, u_tracker.in_sector0_q to u_soft_launch3.syn_zero_q); -22.6 ps at global route; shift mode +765.9 ps | top-route9 |
+| hold | met at SS and FF | slice sign-off +3.4 ps; top sign-off met at SS, TT and FF in both modes (final report +6.3 ps at FF, +10.1 ps at SS); flat timing -6.0 ps in func and shift at FF (soft launch registers into the slices' input registers) | slice-route5, top-route9 |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 255 x 64 = 16,320 | bench, +test=workload |
-| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top 30 of 30 and 20 of 20 | slice-route4, top-function in CI on commit e4a8d2e |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | slice-route4, top-function in CI on commit e4a8d2e |
-| SLVT share | at most 25% per level | slice 0% (final report), top 0% (LVT and RVT only) | slice-route4, top-route |
-| slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout | slice-route4 |
-| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels between slices 9.72 to 10.15 um; make targets reads 28.18 um from the rebuild buffer u_rebuild.u_buffer0 to u_slice3 against 12 um | top-route4 to top-route7 |
-| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,188 in its final layout; top 30,743 as placed (tap cells aside), 39,246 in its final netlist with 4,623 hold buffers from the tree and 1,782 from the ECO; 4 x 13,188 + 30,743 = 83,495 as placed | slice-route4, top-route7 |
+| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top 30 of 30 and 20 of 20 | slice-route5, top-route9 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (top: 814 lines, 364 branches) | slice-route5, top-route9 sign-off |
+| SLVT share | at most 25% per level | slice 0% (final report), top 0% (LVT 31.0%, RVT 69.0%) | slice-route5, top-route9 |
+| slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed, 55.4% (fill aside) in the final layout (make targets: outside 51 to 55%) | slice-route4, slice-route5 |
+| top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels between slices 9.72 to 10.15 um; make targets reads 28.18 um from the rebuild buffer u_rebuild.u_buffer0 to u_slice3 against 12 um | top-route4 to top-route9 |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,182 in its final layout; top 30,705 as placed (tap cells aside), 38,078 in its final netlist; 4 x 13,182 + 30,705 = 83,433 as placed | slice-route5, top-route9 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route4, top-route7 |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.816% VDD, 1.193% VSS at virus power; both levels at 1.25 times 1.39% VDD, 1.84% VSS (make targets); estimates, on the SRAM power estimates | slice-route4, top-route7 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, figures in runs/signoff.csv; top: SIGNOFF FAIL on run top-route8 (setup -202.2 ps, hold -51.6 ps at FF, scan_out setup -4.4 ps; open: port skew, clock slew, signal slew; no net above M7), drc, bench, coverage and mutants not in that run | slice-route4, top-route8 |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route5, top-route9 |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.742% VDD, 0.984% VSS at virus power; both levels at 1.25 times 1.29% VDD, 1.58% VSS (make targets); estimates, on the SRAM power estimates | slice-route5, top-route9 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, with --record and with --release, figures in runs/signoff.csv; top: SIGNOFF FAIL, 27 checks passed, every check run; open setup, port skew, clock and signal slew, record | slice-route5, top-route9 |
 
 ## Building and testing
 
@@ -103,7 +101,7 @@ dates. Every stage leaves its database and log under build/LEVEL/. NUM_THREADS
 views for the top are build/xtp_slice/xtp_slice.{gds,lef,v} with
 xtp_slice_{ss,tt,ff}.lib; the hand-off views for chip integration are written
 by make handoff (doc/integration.rst). make handoff has run on both levels' final
-databases (runs slice-route4 and top-route7).
+databases (runs slice-route5 and top-route9).
 
 ## Tools
 
