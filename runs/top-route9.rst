@@ -232,7 +232,7 @@ and mutants included), on this layout; 35 minutes::
         gatesim, bench, coverage (100% lines and branches), mutants (30 of 30,
         20 of 20), equiv, crossings, sdc, constrained, exceptions, goals, levels
 
-The two hold rows were removed from signoff/pending, and the others carry this
+The hold and output-setup rows were removed from signoff/pending, and the others carry this
 run's figures. ``signoff run --only slack,electrical`` on the same layout with
 the new rows (its own out folder) read the setup and slew misses under their
 rows.
