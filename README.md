@@ -44,9 +44,9 @@ four-state and handoff pass, flat-timing and targets fail (signoff/pending).
 No release has been made.
 
 The figures below come from the runs named in the last column, recorded under
-runs/. Runs slice-route5 and top-route9 were built from commit e168d93, run
-slice-route4 from commit ef73128 and run top-route7 from commit ebb04e4; the
-commits after e168d93 change no flow input, so a make run from the landing
+runs/. Runs slice-route5 and top-route9 were built from commit e168d93 and
+run slice-route4 from commit ef73128; the commits after e168d93 change no
+flow input (make -n at the landing commit reruns no stage of either level), so a make run from the landing
 commit rebuilds neither level. The open items are listed in signoff/pending
 with their figures.
 
