@@ -236,6 +236,7 @@ targets: $(SLICE_FINAL) $(TOP_FINAL)
 	! CASE=tests/cases/targets_damaged_slice.tcl LEVELS=xtp_slice CHECKS="floorplan cells" OUT=build/measure/targets_damaged_slice \
 	    bash tests/signoff/targets.sh > build/measure/targets_damaged_slice.log 2>&1
 	grep -q "^xtp_slice aspect: .*: FAIL" build/measure/targets_damaged_slice.log
+	grep -q "^xtp_slice utilization: .*: FAIL" build/measure/targets_damaged_slice.log
 	grep -q "^xtp_slice SLVT share: .*: FAIL" build/measure/targets_damaged_slice.log
 	! CASE=tests/cases/targets_ir_high_drop.tcl CHECKS=ir OUT=build/measure/targets_ir_high_drop \
 	    bash tests/signoff/targets.sh > build/measure/targets_ir_high_drop.log 2>&1

@@ -805,9 +805,10 @@ The top is a rectangle of about 1.3:1. The four slices are 1:2 rectangles
 (width to height) at 53% utilization. Utilization is the figure that
 initialize_floorplan -utilization and report_design_area give: the area of
 every instance, macros included, over the core area. The 53% holds at
-placement, where the floorplan check reads this figure on the placed slice and
-fails when it lies more than 2 points from 53%. The clock tree and the repair
-buffers added after placement raise it.
+placement, where the targets check (tests/signoff/targets.tcl) reads this
+figure on the placed slice (5_place.odb) and fails when it lies more than 2
+points from 53%. The clock tree and the repair buffers added after placement
+raise it, and the check prints the final figure beside the placed one.
 
 .. list-table::
    :header-rows: 1
@@ -838,8 +839,12 @@ from the north pins above it, so the soft bus crosses no other slice. The north
 strip holds the soft exchange registers within about 40 um of their pins, and
 each slice's launch registers above that slice's soft pins.
 Below the row, the hard stream pipeline lies west, the rebuild unit east with
-both 256x128 macros side by side at the south-east corner and their pins facing
-west, and the tracker and register port south. The macros' obstructions end at
+both 256x128 macros side by side at the east edge, 8 um below the slice row,
+and their pins facing west, and the tracker and register port south. The
+macros stand under the row rather than at the die's south edge because every
+channel between macros is at most 12 um: at the south edge they stood
+28.18 um below u_slice3 (run top-route9), since the south part is as deep as
+its cells need. The macros' obstructions end at
 M4, so the eastern macro's nets rise to M5 in the 8 um gap between the two and
 cross the western macro on M6. The top's cells spread over the area that the
 outline leaves, which lowers its power density.
@@ -871,7 +876,16 @@ The channels between slices hold no cell and no slice pin (the slices' pins
 are all on their north and south edges, on M5), so the top's global route
 gives their M2 and M3 no capacity, and nets that cross the row there take M5
 and M7, whose resistance per micron is lower (flow/global_route_xtp_top.tcl;
-in run top-route8 one crossing of 187 um laid on M3 took 310 ps).
+in run top-route8 one crossing of 187 um laid on M3 took 310 ps). The top's
+global routes, the ECO rounds' incremental ones included, assign layers with
+the router's resistance-aware option: without it, run top-route9's ECO rounds
+laid repair buffers' nets of 105 to 147 um on M3.
+
+The routed ECO rounds read the extracted parasitics over the placement's
+estimate of every net, so that a net that a repair adds or changes is timed on
+its estimated wire. With the extracted parasitics alone such a net had none,
+and run top-route9's second round read setup +3.6 ps after its slew repair and
+-189.8 ps once routed.
 
 
 Power grid and clock tree
@@ -928,6 +942,29 @@ mean of the ungated registers at SS: a gate that hangs far from its driver, or
 whose registers are late, is moved to an earlier ungated clock buffer (through
 a repeater beside the gate when that buffer stands more than 40 um away), and
 a gate whose registers are early gets delay buffers ahead of its clock pin.
+Gates still more than 20 ps late after that (in run top-route9 the rebuild
+unit's output and FIFO gates, 38 to 64 ps late, which set the port-register
+skew at 84.7 ps) are fed by a branch of their own from the clock port, with a
+repeater every 60 um and delay buffers at its root up to the registers' mean.
+A leaf of the builder whose registers span more than 100 um is split in two at
+the median of its longer side (in run top-route9 a leaf of the soft port's
+gated clock spanned 168 um of the north strip and read 68.7 ps of clock slew
+at TT against 60 ps).
+
+One path is closed by useful skew. The tracker releases soft ownership through
+about 530 ps of logic south of the row, and the release marks the slot-0 beat
+sent in that cycle with soft_syn_zero (Soft exchange port), so it reaches the
+four launch registers syn_zero_q in the north strip in one cycle across the
+row: -189.8 ps at sign-off of run top-route9. The same registers' own paths on
+to their slices had 455.7 to 682.0 ps of setup slack at SS. Each syn_zero_q
+is clocked 250 ps after the top's mean (delay buffers ahead of its clock pin,
+settings useful_skew), and the hold repair pads its scan-in path.
+
+The top's hold repair gives the slices' inputs 15 ps more margin than the rest
+(an uncertainty on the slices' clock pins in the flow's repair sessions only):
+flat timing of runs top-route9 and slice-route5 read -6.0 ps at FF into
+u_slice1/soft_beat_q[0] where the top's timing on the slice's view read
++6.3 ps. The view's 12 ps of optimism on that arc is not explained.
 
 
 Sizes and margins

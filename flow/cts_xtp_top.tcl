@@ -11,6 +11,16 @@ set_layers
 proc set_clock_wires {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
+
+# Hold into the slices is repaired with slice_hold_margin_ps more than the rest: flat timing of
+# runs top-route9 and slice-route5 read -6.0 ps at FF from u_soft_launch1.beat_q[0] into
+# u_slice1/soft_beat_q[0], where the top's own timing on the slice's view read +6.3 ps. The
+# margin is an uncertainty on the slices' clock pins, which the hold checks at their inputs use.
+proc slice_hold_margin {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $::blocks 0]" *] -filter "lib_pin_name == clk"]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::slice_hold_margin_ps}] $pins
+    puts "hold: [llength $pins] slice clock pins with $::slice_hold_margin_ps ps of hold margin more"
+}
 set_clock_wires
 free_scan_enable
 
@@ -174,6 +184,58 @@ puts "clock: [llength $north_pins] north strip registers on their own branch"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
 stage_time clock_tree_synthesis $start
+
+# The builder's leaves in the north strip can span far more than its clustering diameter: in
+# run top-route9 clknet_leaf_35_u_soft_port.port_clk drove 10 registers over 168 um (from x =
+# 206 to 374 um), and its far end read 68.7 ps of clock slew at TT after routing against 60 ps.
+# A leaf whose registers span more than leaf_span_um (width plus height) is split at the median
+# of its longer side: the far half gets a buffer of the leaf's own kind at its centre, fed from
+# the leaf's input net, so that both halves keep the leaf's depth.
+proc split_wide_leaves {span_um} {
+    set split 0
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} continue
+            lassign [$term getAvgXY] found x y
+            lappend sinks [list $term $x $y]
+        }
+        if {[llength $sinks] < 4} continue
+        set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+        set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+        if {[um [expr {$dx + $dy}]] <= $span_um} continue
+        set side [expr {$dx >= $dy ? 1 : 2}]
+        set sorted [lsort -integer -index $side $sinks]
+        set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set cx 0.0
+        set cy 0.0
+        foreach sink $far {
+            set cx [expr {$cx + [lindex $sink 1]}]
+            set cy [expr {$cy + [lindex $sink 2]}]
+        }
+        set name [$inst getName]
+        set half [clock_net [$net getName]_split]
+        place_buffer ${name}_split [[$inst getMaster] getName] [um [expr {$cx / [llength $far]}]] \
+            [um [expr {$cy / [llength $far]}]] [[$inst findITerm A] getNet] $half
+        foreach sink $far {
+            set term [lindex $sink 0]
+            $term disconnect
+            $term connect $half
+        }
+        puts [format "clock: leaf %s split, %d registers over %.1f um, %d moved to %s_split" $name \
+            [llength $sinks] [um [expr {$dx + $dy}]] [llength $far] $name]
+        incr split
+    }
+    puts "clock: $split leaves split"
+}
+split_wide_leaves $leaf_span_um
 
 # slice branch: one buffer at the port, one under each pair of slices
 set clk [$block findNet clk]
@@ -494,6 +556,84 @@ proc balance_gates {} {
 balance_gates
 stage_time balance_gates $start
 
+# Gates that stay late after the retap and the balancing get a branch of their own from the
+# clock port. In run top-route9 the rebuild unit's output and FIFO gates (out_select[0],
+# out_select[1], u_fifo0_gate, u_fifo1_gate) stayed 38 to 64 ps after the ungated registers'
+# mean, since no ungated buffer within reach of the rebuild unit is early enough for their
+# subtrees, and their registers set the top's port-register skew (84.7 ps at SS against 50 ps).
+# The branch runs from a buffer at the port to the gates through a repeater every
+# branch_step_um, and delay buffers at its root bring the gates' registers to the mean.
+proc late_gate_branch {target} {
+    set late {}
+    set sinks {}
+    foreach inst [$::block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set gate_pins [gate_sinks $inst]
+        if {![llength $gate_pins]} continue
+        set latency [mean_latency $gate_pins]
+        if {$latency > $target + 2 * $::clock_balance_ps} {
+            lappend late $inst
+            lappend sinks {*}$gate_pins
+            puts [format "clock: gate %s late at %.1f ps against %.1f ps" [$inst getName] $latency $target]
+        }
+    }
+    if {![llength $late]} {
+        puts "clock: no gate late after balancing"
+        return
+    }
+    set gx 0
+    set gy 0
+    foreach gate $late {
+        lassign [$gate getLocation] x y
+        incr gx $x
+        incr gy $y
+    }
+    set gx [um [expr {$gx / [llength $late]}]]
+    set gy [um [expr {$gy / [llength $late]}]]
+    # an L from the port along the south edge, then north to the gates
+    set points {}
+    set x $::port_x
+    set y 4.0
+    while {abs($gx - $x) > $::branch_step_um} {
+        set x [expr {$x + ($gx > $x ? 1 : -1) * $::branch_step_um}]
+        lappend points [list $x $y]
+    }
+    set x $gx
+    while {abs($gy - $y) > $::branch_step_um} {
+        set y [expr {$y + ($gy > $y ? 1 : -1) * $::branch_step_um}]
+        lappend points [list $x $y]
+    }
+    lappend points [list $gx [expr {$gy - 3.0}]]
+    set net [clock_net clk_late]
+    set root [place_buffer clkbuf_late_root $::clock_root_buffer [expr {$::port_x + 4.0}] 4.0 \
+        [$::block findNet clk] $net]
+    set index 0
+    foreach point $points {
+        set next [clock_net clk_late_$index]
+        place_buffer clkbuf_late_$index $::clock_root_buffer {*}$point $net $next
+        set net $next
+        incr index
+    }
+    foreach gate $late {
+        set clock_term [$gate findITerm CLK]
+        set old [$clock_term getNet]
+        $clock_term disconnect
+        $clock_term connect $net
+        # a repeater that the retap put in for this gate alone goes with it
+        set driver [$old getFirstOutput]
+        if {$driver ne "NULL" && [string match *_repeater [[$driver getInst] getName]] &&
+            [llength [$old getITerms]] == 1} {
+            set repeater [$driver getInst]
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $old
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock: %d late gates on a branch of %d repeaters from the port" [llength $late] [llength $points]]
+    balance late $root $sinks $target
+}
+
 # The slices' registers sit between their view's min_clock_tree_path and max_clock_tree_path
 # behind the clock pin. Their midpoint at SS is balanced against the top's mean.
 proc view_latency {file} {
@@ -558,7 +698,179 @@ if {$slice_now > $top_latency - $slice_latency + $clock_balance_ps} {
 }
 balance north $north_root $north_names $top_latency
 balance slices $slice_root $slice_names [expr {$top_latency - $slice_latency}]
+late_gate_branch $top_latency
+
 stage_time balance $start
+
+# Port registers clocked late. The port budgets count from the port registers' mean clock
+# arrival, and sign-off holds every such register within 50 ps of it (84.7 ps at SS at sign-off
+# of run top-route9). In a trial of this tree on a database of its own (run top-route9's RTL,
+# the rebuild buffers under the slice row), the ungated rebuild and hard-stream arrival
+# registers and a few soft port registers stood 60 to 90 ps after the mean of 3,340 port
+# registers at the tree's stage (484.6 / 504.5 / 593.8 ps min / mean / max); moving 83 of them
+# read 475.3 / 503.7 / 534.2 ps. Each port register more than port_late_ps after the mean
+# is moved to the clock buffer within port_tap_um whose output, with the wire to it, is
+# expected nearest the mean, among the buffers behind the same clock gate (or behind none).
+proc clock_root {net} {
+    if {[dict exists $::root_of [$net getName]]} {
+        return [dict get $::root_of [$net getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set root [$net getName]
+    } else {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set root [$inst getName]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set root [clock_root [[$inst findITerm A] getNet]]
+        } else {
+            set root [$net getName]
+        }
+    }
+    dict set ::root_of [$net getName] $root
+    return $root
+}
+proc port_register_clock_pins {} {
+    set ins [lsearch -all -inline -not -regexp [lmap p [get_ports -filter "direction == input"] {get_full_name $p}] \
+        {^(clk|pclk|scan_|reg_|prst|rst)}]
+    set outs [lsearch -all -inline -not -regexp [lmap p [get_ports -filter "direction == output"] {get_full_name $p}] \
+        {^(scan_|reg_)}]
+    set cells {}
+    foreach path [find_timing_paths -from [get_ports $ins] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {[llength $cell]} {
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    foreach path [find_timing_paths -to [get_ports $outs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {[llength $cell]} {
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    set pins {}
+    foreach cell [dict values $cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        lappend pins [$inst findITerm CLK]
+    }
+    return $pins
+}
+proc retap_late_ports {} {
+    set ::root_of {}
+    sta::worst_slack_cmd max
+    set pins [port_register_clock_pins]
+    set arrivals {}
+    foreach term $pins {
+        lappend arrivals [pin_arrival [iterm_name $term]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock: %d port registers, %.1f / %.1f / %.1f ps min / mean / max" [llength $pins] \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    set taps {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [regexp {^clkbuf_(slices|sram|late)|_skew[0-9]+$} $name]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+        set arrival [pin_arrival $name/Y]
+        if {$arrival eq {}} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list $inst $x $y $arrival [clock_root [$out getNet]]]
+    }
+    set reach [dbu $::port_tap_um]
+    set moved 0
+    foreach term $pins arrival $arrivals {
+        if {$arrival <= $mean + $::port_late_ps} continue
+        set net [$term getNet]
+        set root [clock_root $net]
+        lassign [[$term getInst] getLocation] rx ry
+        set best {}
+        foreach tap $taps {
+            lassign $tap inst x y tap_arrival tap_root
+            if {$tap_root ne $root || [[$inst findITerm Y] getNet] eq $net} continue
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$distance > $reach} continue
+            set expected [expr {$tap_arrival + 10.0 + 0.3 * [um $distance]}]
+            if {$expected >= $arrival - 10.0} continue
+            set cost [expr {abs($expected - $mean)}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $inst $expected]
+            }
+        }
+        if {![llength $best]} {
+            puts [format "clock: port register %s at %.1f ps has no earlier buffer within reach" [iterm_name $term] $arrival]
+            continue
+        }
+        lassign $best cost inst expected
+        $term disconnect
+        $term connect [[$inst findITerm Y] getNet]
+        incr moved
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [lmap term $pins {pin_arrival [iterm_name $term]}]
+    puts [format "clock: %d late port registers moved to earlier buffers; now %.1f / %.1f / %.1f ps min / mean / max" $moved \
+        [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Useful skew. The tracker's ownership release (u_tracker.in_sector0_q through about 530 ps of
+# logic in the south part) reaches each soft launch register's syn_zero_q in the north strip
+# across the slice row, -189.8 ps at sign-off of run top-route9, while the same register's own
+# path on to its slice (u_sliceN/soft_syn_zero) had 455.7 to 682.0 ps of slack at SS and its
+# hold there 14.3 ps or more at FF. Each register named in useful_skew is clocked later, after
+# the slew repair, by delay buffers ahead of its clock pin: by half the difference between the
+# setup slack of its own paths and that of the paths into it, so that both sides keep the same
+# slack, and by at most the figure given. The hold repair below then pads its scan-in path.
+proc worst_path_slack {args} {
+    set paths [find_timing_paths -path_delay max {*}$args]
+    if {![llength $paths]} {
+        return {}
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+proc useful_skew {} {
+    foreach {pattern limit} $::useful_skew {
+        foreach pin [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
+            set name [get_full_name $pin]
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            set inst [$::block findInst $cell]
+            set into [worst_path_slack -to [get_pins $cell/D]]
+            set out [worst_path_slack -from $pin]
+            if {$into eq {} || $out eq {}} {
+                error "useful skew: no path into or out of $cell"
+            }
+            set skew [expr {min($limit, max(0.0, ($out - $into) / 2.0))}]
+            set start [mean_latency [list $name]]
+            set step 24.0
+            for {set index 0} {$index < 2 * $::clock_delay_limit} {} {
+                set latency [mean_latency [list $name]]
+                set wanted [expr {int(round(($start + $skew - $latency) / $step))}]
+                if {$wanted <= 0} break
+                for {set k 0} {$k < $wanted} {incr k; incr index} {
+                    lassign [$inst getLocation] x y
+                    set term [$inst findITerm CLK]
+                    insert_buffer -buffer_cell $::clock_delay_buffer -net [[$term getNet] getName] \
+                        -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
+                        -buffer_name ${cell}_skew$index -net_name ${cell}_skew$index
+                }
+                estimate_parasitics -placement
+                set moved [expr {[mean_latency [list $name]] - $latency}]
+                if {$moved > 2.0 * $wanted} {
+                    set step [expr {$moved / $wanted}]
+                }
+            }
+            puts [format "clock: %s had %.1f ps of setup slack in and %.1f ps out; clocked %.1f ps later by %d delay buffers, %.1f ps wanted" \
+                $cell $into $out [expr {[mean_latency [list $name]] - $start}] $index $skew]
+        }
+    }
+    puts [format "useful skew: setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+}
+
+retap_late_ports
+stage_time retap_late_ports $start
 
 clear_channels "tree balanced"
 detailed_placement
@@ -571,6 +883,8 @@ report_worst_slack -min -digits 1
 # slew past the limit, so slew and load are mended here with a margin.
 repair_design -slew_margin 20 -cap_margin 20
 stage_time repair_design $start
+useful_skew
+stage_time useful_skew $start
 repair_timing -setup -repair_tns 100 -max_passes 5
 stage_time repair_setup $start
 # The soft exchange's inputs need 60 to 85 ps of hold at FF, since their budget counts from
@@ -601,6 +915,7 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 set_dont_touch [get_nets $gate_nets]
 puts "clock: [llength $gate_nets] nets behind clock-gate enables kept from hold repair"
+slice_hold_margin
 unset_dont_use [get_lib_cells */$hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
 set_dont_use [get_lib_cells */$hold_delay_cells]

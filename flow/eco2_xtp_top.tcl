@@ -19,8 +19,16 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 free_scan_enable
+# The slices' inputs keep the hold margin of the tree's stage (flow/cts_xtp_top.tcl), in every
+# hold figure of this round.
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "lib_pin_name == clk"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty_ps + $slice_hold_margin_ps}] $slice_clock_pins
 
+# Every net gets the placement's estimate first and the extracted parasitics over it, so that
+# a net that a repair adds or changes is estimated from its placement rather than taken as a
+# wire of no length (flow/eco_xtp_top.tcl).
 proc read_parasitics {} {
+    estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $::build/8_eco1.spef
     }
@@ -68,7 +76,7 @@ foreach net [$block getNets] {
         expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
 
-global_route -start_incremental
+global_route -start_incremental {*}$grt_flags
 
 # setup: cells on failing paths go to the faster flavour first (same footprint, no wire moves)
 set fast [cell_suffix [lindex $flavors 0]]
@@ -162,7 +170,7 @@ dict for {name net} $touched {
     }
 }
 puts "eco2: [llength $changed] cells new or resized ([llength $added] new), [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/8_eco2_congestion.rpt
+global_route -end_incremental {*}$grt_flags -congestion_report_file $build/8_eco2_congestion.rpt
 
 set fill {}
 foreach flavor $flavors {
@@ -199,7 +207,7 @@ for {set attempt 0} {1} {incr attempt} {
     if {$inst eq "NULL"} {
         error "eco2: DRT-1231 names $pin, which is not in the database"
     }
-    global_route -start_incremental
+    global_route -start_incremental {*}$grt_flags
     lassign [$inst getLocation] x y
     $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
     $inst setLocation $x $y
@@ -209,7 +217,7 @@ for {set attempt 0} {1} {incr attempt} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$grt_flags
     puts "eco2: no access point at $pin, [$inst getName] mirrored and its nets routed again"
 }
 file rename -force $build/8_eco_routed.odb $build/8_eco.odb

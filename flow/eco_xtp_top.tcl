@@ -20,6 +20,24 @@
 
 set eco_setup_margin_ps 10
 
+# With only the routed parasitics read, every net that a repair adds or changes had none, and
+# the timer took it as a wire of no length (EST-0027): run top-route9's second round read setup
+# +3.6 ps after its slew repair, and -189.8 ps once routed, on a BUFx2 that it had put on a
+# wire of 105 um. So the placement's estimate is made for every net first and the extracted
+# parasitics are read over it: each net keeps its routed parasitics until a repair changes it,
+# and the resizer then estimates it again from its placement. On run top-route9's first-round
+# database the same slew repair read -77.2 ps this way, and it read the extracted figures
+# (-203.7 ps setup, -7.4 ps hold) before it.
+set eco_estimated 0
+rename read_spef eco_read_spef
+proc read_spef {args} {
+    if {!$::eco_estimated} {
+        estimate_parasitics -placement
+        set ::eco_estimated 1
+    }
+    eco_read_spef {*}$args
+}
+
 rename repair_design eco_slew_repair
 proc repair_design {args} {
     eco_slew_repair {*}$args
@@ -37,6 +55,9 @@ rename repair_timing eco_repair_timing
 proc repair_timing {args} {
     if {"-hold" in $args} {
         lappend args -setup_margin $::eco_hold_setup_margin_ps
+        # the slices' inputs with the margin of the tree's stage (flow/cts_xtp_top.tcl)
+        set pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $::blocks 0]" *] -filter "lib_pin_name == clk"]
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::slice_hold_margin_ps}] $pins
     }
     eco_repair_timing {*}$args
 }
@@ -86,9 +107,12 @@ proc detailed_route {args} {
     set ::eco_routed_database $build/8_eco_routed.odb
 }
 
+# The incremental global route assigns the layers of the nets that the ECO changes as the
+# stage's global route did (grt_flags): without the resistance-aware option, run top-route9's
+# routed ECO rounds laid repair buffers' nets of 105 to 147 um on M3 (net14956, net14026).
 rename global_route eco_global_route
 proc global_route {args} {
-    eco_global_route {*}$args
+    eco_global_route {*}$args {*}$::grt_flags
     if {"-start_incremental" in $args && [info exists ::eco_failed_pin]} {
         set pin $::eco_failed_pin
         unset ::eco_failed_pin

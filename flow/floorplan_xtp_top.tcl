@@ -184,11 +184,16 @@ for {set index 1} {$index < [llength $slice_x]} {incr index} {
 }
 set row_top [expr {$row_y + $slice_height}]
 
-# Rebuild buffers side by side at the south-east corner, pins facing west. Their obstructions
-# end at M4, so the eastern buffer's nets leave its pins in the gap on M5 and cross the western
-# one on M6.
+# Rebuild buffers side by side at the east edge, pins facing west. Their obstructions end at M4,
+# so the eastern buffer's nets leave its pins in the gap on M5 and cross the western one on M6.
+# They stand ram_row_gap_um below the slice row, since the specification keeps every channel
+# between macros within 12 um: at the die's south edge they were 28.18 um below u_slice3 (run
+# top-route9), the south part being as deep as its cells need.
 set ram_x [expr {$width - $ram_width}]
-set ram_y [snap_up [expr {$core_bottom + $macro_halo_um}] 0.048]
+set ram_y [expr {floor(($row_y - $ram_row_gap_um - $ram_height) / 0.048) * 0.048}]
+if {$ram_y < $core_bottom + $macro_halo_um} {
+    error "the rebuild buffers do not fit below the slice row"
+}
 foreach inst [lreverse $rams] {
     place_on_grid $inst $ram_x $ram_y R0
     set ram_x [expr {$ram_x - $ram_width - $ram_gap_um}]

@@ -39,12 +39,18 @@ if {$channels != [llength $row] - 1 || $channels < 1} {
 # buffer in the north strip to one in the south part, was left over 320 gcell edges of no
 # capacity after the stock call's 10 congestion iterations; with 50 the same trial ended with no
 # overflow. The shared script's call is kept, and its iteration count set here.
+#
+# The layers are assigned with the router's resistance-aware option (grt_flags). On run
+# top-route9's tree database, a session of its own read setup +2.1 ps on global-route
+# parasitics with it against -22.6 ps without, with no overflow either way, M6 and M7 taking
+# 80,895 and 7,506 gcell edges against 56,792 and 1,853, and 119 s of routing against 69 s.
 rename global_route global_route_stock
 proc global_route {args} {
     set index [lsearch -exact $args -congestion_iterations]
     if {$index >= 0} {
         lset args [expr {$index + 1}] $::grt_congestion_iterations
     }
+    lappend args {*}$::grt_flags
     puts "grt: global_route $args"
     global_route_stock {*}$args
 }

@@ -23,6 +23,7 @@ set north_strip_max_um 40.0
 set top_utilization 0.35
 set macro_halo_um 2.0
 set ram_gap_um 8.0
+set ram_row_gap_um 8.0
 set pin_layers {M4 M5}
 
 # power grid
@@ -58,7 +59,17 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 16
 set clock_balance_ps 10
 set gate_tap_um 40.0
+set leaf_span_um 100.0
+set branch_step_um 60.0
+# late port registers move to an earlier clock buffer within this reach (flow/cts_xtp_top.tcl)
+set port_late_ps 20.0
+set port_tap_um 60.0
+# registers clocked later by useful skew, at most this many ps (flow/cts_xtp_top.tcl)
+set useful_skew {u_soft_launch*.syn_zero_q* 250.0}
 set hold_margin_ps 10
+# the constraints' hold uncertainty, and the margin more at the slices' inputs (flow/cts_xtp_top.tcl)
+set hold_uncertainty_ps 8
+set slice_hold_margin_ps 15
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 # M2 and M3 take most of the router's markers on the top (12,022 after the first iteration of a
 # trial, 9,600 of them on M2 and M3), while its upper layers stay nearly empty
@@ -67,6 +78,8 @@ set route_adjustments {M2 0.45 M3 0.3 M4 0.15 M5-M7 0.05}
 # for none; the global route gets more congestion iterations (flow/global_route_xtp_top.tcl)
 set channel_route_adjustments {M2 1.0 M3 1.0}
 set grt_congestion_iterations 50
+# the top's global routes, the ECO rounds' incremental ones included
+set grt_flags {-resistance_aware}
 
 # routed ECO
 set eco_routed_repair 1

@@ -9,8 +9,7 @@ set slvt_max_pct 25.0
 set ir_scale 1.25
 set ir_limit_pct 3.0
 
-# The slice's utilization passes within two points of its 53%, the band that the floorplan check
-# allows the placed slice, and its aspect within 1%.
+# The slice's utilization passes within two points of its 53% as placed, and its aspect within 1%.
 set slice_utilization_band {51.0 55.0}
 set slice_aspect_tolerance 0.02
 
@@ -135,6 +134,17 @@ load_stage 9_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The slice's 53% holds at placement (the specification's floorplan section): it is read on the
+# placed database, which a database of its own holds here, and the final figure is given beside it.
+if {"floorplan" in $checks && $design eq "xtp_slice"} {
+    if {![file exists $build/5_place.odb]} {
+        cannot_run "$build/5_place.odb is missing"
+    }
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $build/5_place.odb
+    set placed_block [[$placed_db getChip] getBlock]
+}
+
 # a case under tests/cases damages the layout or the limits here, to show that a miss is caught
 if {[info exists ::env(CASE)]} {
     source $::env(CASE)
@@ -166,17 +176,22 @@ foreach inst [$block getInsts] {
 
 if {"floorplan" in $checks && $design eq "xtp_slice"} {
     # utilization as the flow counts it: cells, taps and macros over the core, fill and decap aside
-    set core [$block getCoreArea]
-    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    set instance_area $macro_area
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
-        set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    proc utilization {block} {
+        set core [$block getCoreArea]
+        set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+        set instance_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+            set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        return [list [expr {100.0 * $instance_area / $core_area}] $instance_area $core_area]
     }
-    set used [expr {100.0 * $instance_area / $core_area}]
+    lassign [utilization $block] final_used
+    lassign [utilization $placed_block] used instance_area core_area
     lassign $slice_utilization_band low high
-    target utilization [format "%.1f%% (%.0f of %.0f um2, macros included)" $used $instance_area $core_area] \
+    target utilization [format "%.1f%% as placed (%.0f of %.0f um2, macros included; %.1f%% in the final database)" \
+        $used $instance_area $core_area $final_used] \
         [format "%.0f%% (%.0f to %.0f)" $slice_utilization_pct $low $high] [expr {$used >= $low && $used <= $high}]
 
     set ratio [expr {$height / $width}]
