@@ -773,8 +773,21 @@ proc retap_late_ports {} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![regexp {^BUF} [[$inst getMaster] getName]] || [regexp {^clkbuf_(slices|sram|late)|_skew[0-9]+$} $name]} continue
+        # The macro tree's long-wire repeaters are no taps: on the first database of this step
+        # twelve rebuild port registers moved to wire9084, expected near the mean at this stage
+        # on M5 wire, and read 406 ps against a mean of 480 ps at global route.
+        # The macro tree (on the port's net clk) is no tap either: its delay buffers read
+        # 80 ps earlier at global route than at this stage.
+        if {[regexp {^(wire|max_length|delaybuf)} $name] || [regexp {_clk$} $name]} continue
         set out [$inst findITerm Y]
         if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+        set feeds_gate 0
+        foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal] && [regexp {^ICG} [[[$load getInst] getMaster] getName]]} {
+                set feeds_gate 1
+            }
+        }
+        if {$feeds_gate} continue
         set arrival [pin_arrival $name/Y]
         if {$arrival eq {}} continue
         lassign [$inst getLocation] x y
@@ -794,8 +807,9 @@ proc retap_late_ports {} {
             set distance [expr {abs($rx - $x) + abs($ry - $y)}]
             if {$distance > $reach} continue
             set expected [expr {$tap_arrival + 10.0 + 0.3 * [um $distance]}]
-            if {$expected >= $arrival - 10.0} continue
+            if {$expected >= $arrival - 10.0 || $expected < $mean - $::port_late_ps} continue
             set cost [expr {abs($expected - $mean)}]
+            if {$cost > $arrival - $mean - 10.0} continue
             if {![llength $best] || $cost < [lindex $best 0]} {
                 set best [list $cost $inst $expected]
             }
