@@ -612,3 +612,62 @@ of runs slice-route2 and slice-route3; the final report prints the same
 reading. Finding 4: the floorplan check requires the state gap between
 stacked macros and fails on a case that closes it. These changes were not
 read by a reviewer with no part in them.
+
+
+Review of the rebuild buffers under the slice row
+=================================================
+
+This change (commit e189657) moves the top's two 256x128 rebuild buffers
+from the die's south edge to the east edge, 8 um below the slice row, pins
+facing west, with the outline unchanged. It was read against the
+requirements and the specification in a review session that had no part in
+it. The reading covered flow/floorplan_xtp_top.tcl, flow/settings/xtp_top.tcl,
+flow/pdn_xtp_top.tcl, the pin part of flow/floorplan_xtp_slice.tcl, the
+floorplan, power grid and sizes sections of the specification, the outline and
+pin sections of doc/integration.rst, doc/ir.rst's top part, the top outline
+review above, tests/check_floorplan_xtp_top.tcl and tests/signoff/targets.tcl.
+No flow stage was run in the review; the geometry was recomputed from the
+script: the buffers stand at y = 24.336 um against the row at 116.352 um, a
+channel of 8.02 um to u_slice3; both are R0 with their pins west; the 134
+rb_* pins need 402 tracks and get 3,844 (112.3 to 296.9 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - Item
+     - Finding
+     - Weight
+     - Action
+   * - 1
+     - The stated reason said every channel between macros is at most
+       12 um; the check holds each slice to the macro that faces it, and the
+       south part's depth follows from the 1.3:1 outline, not from its cells.
+     - low
+     - The specification's floorplan section says so. The script's comment
+       keeps the first wording (a change there would rebuild the top).
+   * - 2
+     - The outline still reserves a stack of 84 + 2 x 2 um for the buffers,
+       while the new place needs 84 + 8 + 2 um; with cells setting the depth
+       the script would stop with an error instead of sizing the outline.
+     - low
+     - Open: the south part is 114.19 um today, set by the aspect ratio.
+   * - 3
+     - doc/integration.rst still placed the buffers at the south-east corner
+       and the rb_* pins below the row; the sizes table said the rebuilt
+       sectors' pins need only the height below the row.
+     - medium
+     - Both documents now give the new place (landing commit of run
+       top-route10).
+   * - 4
+     - No floorplan IR estimate was recorded for the new place, while run
+       top-route9's worst drops lay along the row's south edge by the buffers.
+     - medium
+     - The top's floorplan estimate of run top-route10 (make top-ir) reads
+       1.94% VDD and 1.81% VSS at 1.25 times virus power; the sign-off
+       figures are in runs/top-route10.rst and doc/ir.rst.
+
+The review named one risk that it could not show as a fault: about a third of
+u_slice3's south pins lie above the buffers, and their drivers and hold
+buffers get the 4 um of rows in the channel or route over the buffers on M5.
+Run top-route10 routed with 0 markers; its timing is in its record.

@@ -78,9 +78,10 @@ the rebuild unit with both 256x128 macros east and the group tracker and
 register port south. Each slice takes its part of the soft bus straight down
 from the north pins above it.
 
-The current floorplan (runs top-outline to top-route9) is 413.856 x
-318.330 um, with the two 256x128 macros side by side at the south-east
-corner. The size can change until the top is signed off.
+The current floorplan (runs top-outline to top-route10) is 413.856 x
+318.330 um, with the two 256x128 macros side by side at the east edge, 8 um
+below the slice row (at the south-east corner up to run top-route9). The size
+can change until the top is signed off.
 
 
 Pins
@@ -116,9 +117,9 @@ least two tracks apart. LEVEL_pins.csv gives the place of every pin.
    * - east
      - M4
      - rb_*
-     - Above the rebuild buffers, which stand at the south-east corner, and
-       below the slice row, controls first and then rb_data from south to
-       north.
+     - From 2 um above the rebuild buffers' halo, which stand at the east
+       edge 8 um below the slice row, to 2 um below the top of the row, beside
+       u_slice3: controls first and then rb_data from south to north.
    * - south
      - M5
      - clk, pclk, prst_n, rst_n, reg_*, scan_en, scan_in, scan_out
@@ -202,11 +203,12 @@ registers, and sign-off requires every port register to lie within 50 ps (5%
 of the period) of that mean at every corner. An SoC register that sends to or
 takes from the block must be clocked at that mean arrival, so the SoC's tree
 must reach clk's pin earlier than those registers by the block's insertion
-delay. In the sign-off run of run top-route9 that mean is 485.2 ps at SS,
-371.9 ps at TT and 307.9 ps at FF for clk and 66.3 ps at SS for pclk; clk's
-port registers lie up to 84.7 ps from it at SS and 109.3 ps at FF (the
-rebuild unit's registers), so the 50 ps bound is not yet met
-(signoff/pending).
+delay. In the sign-off run of run top-route10 the port registers of clk lie
+up to 73.4 ps from their mean at SS (464.0 ps, make targets) and 57.5 ps at
+TT, and within 50 ps at FF; the worst are the rebuild unit's ungated
+registers (u_rebuild.checked_q[1]), so the 50 ps bound is not yet met at SS
+and TT (signoff/pending). pclk's port registers lie within 3.6 ps of their
+mean of 66.1 ps at SS.
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
 both clocks. Every input, clocks included, is timed as driven by
@@ -339,13 +341,14 @@ Status
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
 --record and with --release (runs slice-route4 and slice-route5). xtp_top's
-latest layout (run top-route9, commit e168d93) routes on M2 to M7 as the
+latest layout (run top-route10, commit 1395cb4 with the landing commit's ECO fixes) routes on M2 to M7 as the
 specification gives, with 0 markers after both routed ECO rounds, and meets
-hold at every corner, but misses setup by 189.8 ps on the four paths from the
-tracker to the soft launch registers, and port skew, two clock pins' slew and
-18 signal pins' slew stay open (runs/top-route9.rst). The hand-off views of
+hold at every corner, but misses setup by 70.7 ps on three endpoints (the
+soft port's owner register to the skid registers' clock-gate enable), and port
+skew at SS and TT, 21 clock pins' slew and 37 signal pins' slew stay open
+(runs/top-route10.rst). The hand-off views of
 both levels have been written and read back by make handoff from the final
-databases of runs slice-route5 and top-route9. The items
+databases of runs slice-route5 and top-route10. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

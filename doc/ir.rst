@@ -93,12 +93,13 @@ Results
 
 The slice's figures come from the sign-off run of run slice-route5 (commit
 e168d93, the floorplan and grid of run slice-route4, with the same drop) and the top's from
-the sign-off run of run top-route9 (commit e168d93), whose ir check passed
-within the top's share of 2.0%. That run failed on other checks
-(runs/top-route9.rst), so the top's static drop is measured on its current
-grid, outline and RTL but the top is not signed off. ``make targets`` on these
-two runs adds the levels to 1.29% on VDD and 1.58% on VSS at 1.25 times virus
-power, against 3%.
+the sign-off run of run top-route10 (commit 1395cb4 with the landing commit's
+ECO fixes), whose ir check passed within the top's share of 2.0%. That run
+ended SIGNOFF OPEN on other checks (runs/top-route10.rst), so the top's static
+drop is measured on its current grid, outline and RTL but the top is not
+signed off. ``make targets`` on these two runs adds the levels to 1.43% on VDD
+and 2.07% on VSS at 1.25 times virus power, against 3% (1.29% and 1.58% with
+run top-route9).
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +122,24 @@ power, against 3%.
      - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route5
    * - xtp_top
      - VDD
-     - 5.20 mV, 0.742%
-     - 0.93%
-     - place7179 (370.14, 87.75 um), run top-route9
+     - 5.96 mV, 0.852%
+     - 1.06%
+     - _34910_ (370.01, 108.27 um), run top-route10
    * - xtp_top
      - VSS
-     - 6.89 mV, 0.984%
-     - 1.23%
-     - place7431 (412.07, 90.18 um), run top-route9
+     - 9.63 mV, 1.375%
+     - 1.72%
+     - delaybuf_18_clk (202.45, 113.94 um), run top-route10
    * - both levels
      - VDD
      -
-     - 0.37% + 0.93% = 1.29%
-     - make targets, runs slice-route5 and top-route9
+     - 0.37% + 1.06% = 1.43%
+     - make targets, runs slice-route5 and top-route10
    * - both levels
      - VSS
      -
-     - 0.35% + 1.23% = 1.58%
-     - make targets, runs slice-route5 and top-route9
+     - 0.35% + 1.72% = 2.07%
+     - make targets, runs slice-route5 and top-route10
 
 .. image:: ir_xtp_slice_VDD.png
    :width: 45%
@@ -175,18 +176,27 @@ judged by sign-off's ir check:
        syndrome channels, over the macros' rows only
      - 0.294% / 0.278%
 
-The top's maps below are those of run top-route9, drawn by make ir-maps'
+The top's maps below are those of run top-route10, drawn by make ir-maps'
 script from its sign-off run's voltage files.
 
 .. image:: ir_xtp_top_VDD.png
    :width: 45%
-   :alt: xtp_top VDD drop, run top-route9
+   :alt: xtp_top VDD drop, run top-route10
 
 .. image:: ir_xtp_top_VSS.png
    :width: 45%
-   :alt: xtp_top VSS drop, run top-route9
+   :alt: xtp_top VSS drop, run top-route10
 
-At the top the drop lies along the south edge of the slice row, in the
+In run top-route10 the worst VSS node is the clock's delay buffer
+delaybuf_18_clk (202.4, 113.9 um), at the south edge of the slice row above
+the clock port, where the tree's macro branch strings its delay buffers; the
+worst VDD node (_34910_, 370.0, 108.3 um) lies in the 8 um channel between
+u_slice3 and the rebuild buffers, which now stand under the row. Both rose
+against run top-route9 (0.742% VDD, 0.984% VSS), and the cause of each was
+not analysed further; no grid change was made for them. The text below
+describes run top-route9's maps.
+
+In run top-route9 the drop lay along the south edge of the slice row, in the
 channels between the slices, and in the strip east of the eastern rebuild
 buffer. The worst VSS node (place7431, a placement buffer at 412.1, 90.2 um)
 stands at the die's east edge above that buffer, and the worst VDD node

@@ -841,10 +841,11 @@ each slice's launch registers above that slice's soft pins.
 Below the row, the hard stream pipeline lies west, the rebuild unit east with
 both 256x128 macros side by side at the east edge, 8 um below the slice row,
 and their pins facing west, and the tracker and register port south. The
-macros stand under the row rather than at the die's south edge because every
-channel between macros is at most 12 um: at the south edge they stood
-28.18 um below u_slice3 (run top-route9), since the south part is as deep as
-its cells need. The macros' obstructions end at
+macros stand under the row rather than at the die's south edge because the
+targets check (tests/signoff/targets.tcl) holds the channel from each slice to
+the macro that faces it to 12 um: at the south edge they stood 28.18 um below
+u_slice3 (run top-route9), since the south part's depth follows from the
+outline's 1.3:1, not from the buffers. The macros' obstructions end at
 M4, so the eastern macro's nets rise to M5 in the 8 um gap between the two and
 cross the western macro on M6. The top's cells spread over the area that the
 outline leaves, which lowers its power density.
@@ -1011,8 +1012,10 @@ Sizes and margins
    * - top width and height
      - Four slices and three channels of about 10 um take
        4 x 90.94 + 3 x 10 = 393.7 um. Side margins of 10 um hold the port
-       buffers and the edge taps, and the pins of the hard streams and the
-       rebuilt sectors need only the height of the part below the row, so
+       buffers and the edge taps, the pins of the hard streams need only the
+       height of the part below the row, and those of the rebuilt sectors
+       (from run top-route10) stand beside u_slice3 from 4 um below the
+       row, so
        the top is 413.9 um wide. At 1.3:1 it is 318.3 um high, or
        131,742 um2 against the goal of 170,000 um2. With the margins of 30 um
        of the first pass the die grew in both directions and left most of

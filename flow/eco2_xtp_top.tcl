@@ -76,8 +76,6 @@ foreach net [$block getNets] {
         expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
 
-global_route -start_incremental {*}$grt_flags
-
 # setup: cells on failing paths go to the faster flavour first (same footprint, no wire moves)
 set fast [cell_suffix [lindex $flavors 0]]
 set swapped 0
@@ -100,6 +98,12 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco2: $swapped cells moved to the faster flavour"
 report "after the flavour swap"
+
+# The flavour swap and the fill's removal leave the estimate inconsistent (the slew repair then
+# stopped on EST-0104 in run top-route10's second round), so the estimate and the extracted
+# parasitics are made again before the incremental route that the repairs work in.
+read_parasitics
+global_route -start_incremental {*}$grt_flags
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report "after the slew repair"

@@ -42,7 +42,9 @@ rename repair_design eco_slew_repair
 proc repair_design {args} {
     eco_slew_repair {*}$args
     report "after the slew repair"
-    repair_timing -setup -setup_margin $::eco_setup_margin_ps -sequence unbuffer,sizeup,swap,buffer
+    # No buffer removal: with the estimate in place it stopped on GRT-0703 (no routed segment
+    # at the pin) in run top-route10's first ECO.
+    repair_timing -setup -setup_margin $::eco_setup_margin_ps -sequence sizeup,swap,buffer
     report "after the setup repair"
 }
 
@@ -112,6 +114,16 @@ proc detailed_route {args} {
 # routed ECO rounds laid repair buffers' nets of 105 to 147 um on M3 (net14956, net14026).
 rename global_route eco_global_route
 proc global_route {args} {
+    # The flavour swap and the fill's removal leave the estimate inconsistent (the slew repair
+    # then stopped on EST-0104 in run top-route10's first ECO), so both are made again here,
+    # before the incremental route that the repairs work in.
+    if {"-start_incremental" in $args && $::eco_estimated == 1} {
+        estimate_parasitics -placement
+        foreach corner {ss ff} {
+            eco_read_spef -corner $corner $::build/8_route.spef
+        }
+        set ::eco_estimated 2
+    }
     eco_global_route {*}$args {*}$::grt_flags
     if {"-start_incremental" in $args && [info exists ::eco_failed_pin]} {
         set pin $::eco_failed_pin
