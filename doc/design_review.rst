@@ -657,7 +657,7 @@ rb_* pins need 402 tracks and get 3,844 (112.3 to 296.9 um).
        and the rb_* pins below the row; the sizes table said the rebuilt
        sectors' pins need only the height below the row.
      - medium
-     - Both documents now give the new place (landing commit of run
+     - Both documents now give the new place (commit 214ad19, run
        top-route10).
    * - 4
      - No floorplan IR estimate was recorded for the new place, while run

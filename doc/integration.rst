@@ -341,7 +341,7 @@ Status
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
 --record and with --release (runs slice-route4 and slice-route5). xtp_top's
-latest layout (run top-route10, commit 1395cb4 with the landing commit's ECO fixes) routes on M2 to M7 as the
+latest layout (run top-route10, commit 1395cb4 with commit 214ad19's ECO fixes) routes on M2 to M7 as the
 specification gives, with 0 markers after both routed ECO rounds, and meets
 hold at every corner, but misses setup by 70.7 ps on three endpoints (the
 soft port's owner register to the skid registers' clock-gate enable), and port

@@ -93,7 +93,7 @@ Results
 
 The slice's figures come from the sign-off run of run slice-route5 (commit
 e168d93, the floorplan and grid of run slice-route4, with the same drop) and the top's from
-the sign-off run of run top-route10 (commit 1395cb4 with the landing commit's
+the sign-off run of run top-route10 (commit 1395cb4 with commit 214ad19's
 ECO fixes), whose ir check passed within the top's share of 2.0%. That run
 ended SIGNOFF OPEN on other checks (runs/top-route10.rst), so the top's static
 drop is measured on its current grid, outline and RTL but the top is not

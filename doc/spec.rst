@@ -957,9 +957,16 @@ about 530 ps of logic south of the row, and the release marks the slot-0 beat
 sent in that cycle with soft_syn_zero (Soft exchange port), so it reaches the
 four launch registers syn_zero_q in the north strip in one cycle across the
 row: -189.8 ps at sign-off of run top-route9. The same registers' own paths on
-to their slices had 455.7 to 682.0 ps of setup slack at SS. Each syn_zero_q
-is clocked 250 ps after the top's mean (delay buffers ahead of its clock pin,
-settings useful_skew), and the hold repair pads its scan-in path.
+to their slices had 455.7 to 682.0 ps of setup slack at SS. Each syn_zero_q is
+clocked later by delay buffers ahead of its clock pin (settings useful_skew),
+by half the difference between the setup slack of its own paths and that of
+the paths into it, at most 250 ps (177 to 245 ps in run top-route10), and the
+hold repair pads its scan-in path.
+
+Port registers that stand more than 20 ps after the port registers' mean at
+the tree's stage move to a register-tree clock buffer within 60 um that brings
+them nearer the mean, never earlier than the mean less 20 ps (65 registers in
+run top-route10).
 
 The top's hold repair gives the slices' inputs 15 ps more margin than the rest
 (an uncertainty on the slices' clock pins in the flow's repair sessions only):

@@ -312,7 +312,7 @@ markers in sign-off.
      - 0 after each ECO round's route; drc passes at sign-off
      - 5,627.8 (cells, final)
      - top-route9.rst
-   * - top-route10 (commit 1395cb4 and the ECO fixes of the landing commit, slice of slice-route5)
+   * - top-route10 (commit 1395cb4 and the ECO fixes of commit 214ad19, slice of slice-route5)
      - xtp_top
      - route (0 markers), two routed ECO rounds (0 markers), final, GDS, sign-off with every check
      - -70.7 (final, func, SS, 1 endpoint); -3.0 at global route
@@ -320,5 +320,5 @@ markers in sign-off.
      - +2.6 SS, +3.8 FF (final)
      - 0
      - 0 after the route and after each ECO round's route
-     - see top-route10.rst
+     - 5,624.7 (cells, final)
      - top-route10.rst

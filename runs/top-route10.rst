@@ -5,7 +5,11 @@ xtp_top: useful skew on syn_zero_q, resistance-aware layers, ECO repairs on esti
 Run top-route10 is make's build of the top (``make top NUM_THREADS=8``) from
 commit 1395cb4, on the slice of run slice-route5 (its build folder kept from
 that run; no input of the slice changed). The top's stages ran from the
-floorplan on, from the committed files.
+floorplan on, from the committed files, but for flow/eco_xtp_top.tcl and
+flow/eco2_xtp_top.tcl: their first attempts stopped (below), and the attempts
+that made the layout ran them as committed in commit 214ad19, which changes no
+other stage input. Cell area of the final layout: 5,624.7 um2 (sign-off
+figure cell_area_um2).
 
 The changes
 ===========

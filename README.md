@@ -27,7 +27,7 @@ xtp_slice is signed off: `signoff run signoff/xtp_slice.toml --record` ended
 with SIGNOFF PASS on run slice-route5 (commit e168d93, runs/slice-route5.rst),
 the slice rebuilt by make from an empty build folder, and `--release` passes
 there too. xtp_top is not signed off. Run top-route10 (commit 1395cb4 with the
-ECO fixes of the landing commit, runs/top-route10.rst), built by make from the
+ECO fixes of commit 214ad19, runs/top-route10.rst), built by make from the
 floorplan on the slice of run slice-route5, routes on M2 to M7 with 0 markers
 after its route and after each of its two routed ECO rounds. Its sign-off run,
 with every check, ended SIGNOFF OPEN: 27 checks pass, and open are setup
@@ -46,7 +46,9 @@ The figures below come from the runs named in the last column, recorded under
 runs/. Run top-route10 was built from commit 1395cb4, whose ECO stages stopped
 three times and were mended in flow/eco_xtp_top.tcl and flow/eco2_xtp_top.tcl
 before the attempts that made its layout; those two files are committed at
-the landing commit as they ran. Runs slice-route5 was built from commit
+commit 214ad19 as they ran; the commit after it changes documents and
+records only, so make reruns no stage of either level for it (make -n). Run
+slice-route5 was built from commit
 e168d93 and slice-route4 from commit ef73128. The open items are listed in
 signoff/pending with their figures.
 
