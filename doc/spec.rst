@@ -882,6 +882,25 @@ global routes, the ECO rounds' incremental ones included, assign layers with
 the router's resistance-aware option: without it, run top-route9's ECO rounds
 laid repair buffers' nets of 105 to 147 um on M3.
 
+A net from the south part to the north strip that crosses over a slice runs
+in one wire of 190 um or more, since no cell stands over a slice: in run
+top-route10 32 such nets, left by the repairs' long-wire buffers at the row's
+two edges, reached sign-off, four of them over the slew limit (wire9174/A
+480.9 ps at SS) and one on the worst setup path (u_soft_port.owner_group[1]
+to the skid clock gate's enable, 131 ps in that wire, -70.7 ps). The tree's
+stage (flow/cts_xtp_top.tcl) therefore gives every net across the row a
+repeater in the channel nearest its path, half-way up the row, where the
+global route leaves M2 and M3 open in a window 12 um high for the repeaters'
+pins; the repeaters stand fixed, so that the channels' clearing leaves them.
+Clock nets across the row are repeated once the tree is built, before it is
+balanced, and signal nets after the tree is balanced, after the slew repair
+and after the last repair, each time once the repairs' cells are legalized
+and cleared out of the channels. The slew repair of that stage also puts a
+repeater on every wire longer than 180 um (settings max_wire_um), whatever
+the estimate of its slew: in run top-route10 30 two-pin nets of about 190 um
+along the row's south edge (command0_data[243], from an AO21x2 to u_slice3)
+read up to 403.8 ps of slew at SS after routing.
+
 The routed ECO rounds read the extracted parasitics over the placement's
 estimate of every net, so that a net that a repair adds or changes is timed on
 its estimated wire. With the extracted parasitics alone such a net had none,
@@ -950,7 +969,11 @@ repeater every 60 um and delay buffers at its root up to the registers' mean.
 A leaf of the builder whose registers span more than 100 um is split in two at
 the median of its longer side (in run top-route9 a leaf of the soft port's
 gated clock spanned 168 um of the north strip and read 68.7 ps of clock slew
-at TT against 60 ps).
+at TT against 60 ps), and the split is repeated until no leaf is that wide:
+in run top-route10 the far half of one split leaf of the skid registers still
+drove five registers over 180 um and read 84.8 ps at TT. A split half drives
+fewer registers than its leaf did and runs early, so each leaf of a split
+family is delayed to the family's latest before the gates are balanced.
 
 One path is closed by useful skew. The tracker releases soft ownership through
 about 530 ps of logic south of the row, and the release marks the slot-0 beat
@@ -967,6 +990,13 @@ Port registers that stand more than 20 ps after the port registers' mean at
 the tree's stage move to a register-tree clock buffer within 60 um that brings
 them nearer the mean, never earlier than the mean less 20 ps (65 registers in
 run top-route10).
+Ungated port registers in the south part that are still more than 20 ps late
+after that get a branch of their own from the clock port, like the late gates,
+with one leaf buffer for each group of them no wider than 100 um and delay
+buffers at its root up to the mean: in run top-route10 17 ungated rebuild
+registers had found no earlier buffer within reach and set the port-register
+skew at 73.4 ps at SS (u_rebuild.checked_q[1], 537.4 ps against a mean of
+464.0 ps).
 
 The top's hold repair gives the slices' inputs 15 ps more margin than the rest
 (an uncertainty on the slices' clock pins in the flow's repair sessions only):

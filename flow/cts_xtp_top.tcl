@@ -130,6 +130,142 @@ proc clear_channels {label} {
     puts "clock: $label, $moved cells moved out of the slice row's channels"
 }
 
+# Nets that cross the slice row. Over a slice no cell stands, and a net from the south part to the
+# north strip ran in one wire of 190 um or more: in run top-route10, the repair buffers at the row's
+# two edges left 32 such nets at sign-off, four of them over the slew limit (wire9174/A 480.9 ps
+# at SS) and one on the worst setup path (u_soft_port.owner_group[1] to the skid clock gate's
+# enable, 131 ps in that wire and 70 ps in the buffer at its end; -70.7 ps). The builder also hung
+# the clock gates of u_soft_launch0 and u_soft_launch1 in the north strip on a leaf in the south
+# part (364 ps of slew at their clock pins). Each such net gets a repeater in the channel nearest
+# its path, half-way up the row, where the global route leaves M2 and M3 to the repeaters' pins
+# (flow/global_route_xtp_top.tcl), and the repeater stands fixed so that the channels' clearing
+# leaves it. The channel's rows lie between the slices' halos and beside the outer slices.
+proc channel_rows {} {
+    lassign [row_span] x0 y0 x1 y1
+    set rows {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+        dict lappend rows [list [$box xMin] [$box xMax]] $row
+    }
+    return $rows
+}
+proc channel_repeaters {label types} {
+    lassign [row_span] x0 y0 x1 y1
+    set halo [dbu $::macro_halo_um]
+    set middle [expr {($y0 + $y1) / 2}]
+    set window [dbu $::crossing_window_um]
+    set channels [channel_rows]
+    if {[dict size $channels] < 2} {
+        error "crossings: [dict size $channels] channels found in the slice row"
+    }
+    # fixed cells in the windows, which the repeaters must not overlap
+    set taken {}
+    foreach inst [$::block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle - $window || [$box yMin] > $middle + $window} continue
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set crossings {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni $types || [regexp {^clk(_slices.*)?$} [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        # Cells stand in the halo's rows too, so the row's own edges divide the sides: a cell
+        # between them stands in a channel or beside the outer slices.
+        lassign [[$driver getInst] getLocation] dx dy
+        if {$dy >= $y0 && $dy < $y1} continue
+        set north [expr {$dy >= $y1}]
+        set far {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+            lassign [[$term getInst] getLocation] lx ly
+            if {$north ? $ly < $y0 : $ly >= $y1} {
+                lappend far [list $term $lx]
+            }
+        }
+        if {[llength $far]} {
+            lappend crossings [list $net $driver $dx $far]
+        }
+    }
+    set placed 0
+    foreach crossing $crossings {
+        lassign $crossing net driver dx far
+        set fx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set best {}
+        dict for {span rows} $channels {
+            set cx [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+            set cost [expr {abs($dx - $cx) + abs($fx - $cx)}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $span $rows]
+            }
+        }
+        lassign $best cost span rows
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set master [$::db findMaster [expr {$clock ? $::crossing_clock_buffer : $::crossing_buffer}]]
+        set width [$master getWidth]
+        # the free site nearest the channel's centre, from the row nearest the row's middle out
+        set rows [lsort -command [list apply {{middle a b} {
+            set da [expr {abs([[$a getBBox] yMin] - $middle)}]
+            set db [expr {abs([[$b getBBox] yMin] - $middle)}]
+            expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+        }} $middle] $rows]
+        set spot {}
+        foreach row $rows {
+            set box [$row getBBox]
+            if {abs([$box yMin] - $middle) > $window - ([$box yMax] - [$box yMin])} break
+            set site [$row getSpacing]
+            set sites [expr {([$box xMax] - [$box xMin] - $width) / $site}]
+            set centre [expr {$sites / 2}]
+            for {set step 0} {$step <= $sites} {incr step} {
+                set index [expr {$centre + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
+                if {$index < 0 || $index > $sites} continue
+                set x [expr {[$box xMin] + $index * $site}]
+                set free 1
+                foreach other $taken {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$x < $ox1 && $x + $width > $ox0 && [$box yMin] < $oy1 && [$box yMax] > $oy0} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set spot [list $x [$box yMin] [$row getOrient] [$box yMax]]
+                    break
+                }
+            }
+            if {[llength $spot]} break
+        }
+        if {![llength $spot]} {
+            error "crossings: no free site in the channel at [um [lindex $span 0]] um for [$net getName]"
+        }
+        lassign $spot x y orient top
+        for {set index $::crossing_count} {[$::block findInst cross_$index] ne "NULL"} {incr index} {}
+        set ::crossing_count [expr {$index + 1}]
+        set name cross_$index
+        set inst [odb::dbInst_create $::block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x $y [expr {$x + $width}] $top]
+        set output [odb::dbNet_create $::block ${name}_net]
+        $output setSigType [$net getSigType]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        foreach load $far {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $output
+        }
+        puts [format "crossings: %s (%d loads across) through %s in the channel at %.1f um" [$net getName] \
+            [llength $far] $name [um [expr {([lindex $span 0] + [lindex $span 1]) / 2}]]]
+        incr placed
+    }
+    puts "crossings: $label, $placed nets across the row repeated in its channels"
+}
+set crossing_count 0
+
 set clk [$block findNet clk]
 set port [$block findBTerm clk]
 set port_box [$port getBBox]
@@ -205,7 +341,7 @@ proc split_wide_leaves {span_um} {
             lassign [$term getAvgXY] found x y
             lappend sinks [list $term $x $y]
         }
-        if {[llength $sinks] < 4} continue
+        if {[llength $sinks] < 2} continue
         set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
         set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
         set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -221,21 +357,33 @@ proc split_wide_leaves {span_um} {
             set cy [expr {$cy + [lindex $sink 2]}]
         }
         set name [$inst getName]
-        set half [clock_net [$net getName]_split]
-        place_buffer ${name}_split [[$inst getMaster] getName] [um [expr {$cx / [llength $far]}]] \
+        set suffix _split
+        for {set index 1} {[$::block findInst $name$suffix] ne "NULL" || [$::block findNet [$net getName]$suffix] ne "NULL"} {incr index} {
+            set suffix _split$index
+        }
+        set half [clock_net [$net getName]$suffix]
+        place_buffer $name$suffix [[$inst getMaster] getName] [um [expr {$cx / [llength $far]}]] \
             [um [expr {$cy / [llength $far]}]] [[$inst findITerm A] getNet] $half
         foreach sink $far {
             set term [lindex $sink 0]
             $term disconnect
             $term connect $half
         }
-        puts [format "clock: leaf %s split, %d registers over %.1f um, %d moved to %s_split" $name \
-            [llength $sinks] [um [expr {$dx + $dy}]] [llength $far] $name]
+        set family [expr {[dict exists $::split_family $name] ? [dict get $::split_family $name] : $name}]
+        dict set ::split_family $name $family
+        dict set ::split_family $name$suffix $family
+        puts [format "clock: leaf %s split, %d registers over %.1f um, %d moved to %s%s" $name \
+            [llength $sinks] [um [expr {$dx + $dy}]] [llength $far] $name $suffix]
         incr split
     }
     puts "clock: $split leaves split"
+    return $split
 }
-split_wide_leaves $leaf_span_um
+# A half can still be wide: in run top-route10 the far half of clkbuf_leaf_69_u_soft_port.skid_clk
+# drove five registers from x = 216 to 396 um, and read 84.8 ps of clock slew at TT after routing.
+# The split is repeated until no leaf is wider than the limit.
+set split_family {}
+for {set pass 0} {$pass < 4 && [split_wide_leaves $leaf_span_um]} {incr pass} {}
 
 # slice branch: one buffer at the port, one under each pair of slices
 set clk [$block findNet clk]
@@ -278,6 +426,7 @@ foreach sram $srams {
 
 clear_channels "tree built"
 detailed_placement
+channel_repeaters "tree built" CLOCK
 stage_time legalize_tree $start
 
 # constraints again with the tree built, so that port budgets follow the real clock arrival
@@ -553,6 +702,51 @@ proc balance_gates {} {
             [llength $sinks] [mean_latency $sinks] $target $got [expr {[dict exists $raised $name] ? ", one level up" : ""}]]
     }
 }
+# delay buffers ahead of a branch until its registers' mean reaches the target
+proc balance {label branch pins target} {
+    for {set index 0} {$index < $::clock_delay_limit} {incr index} {
+        set latency [mean_latency $pins]
+        if {$latency >= $target - $::clock_balance_ps} break
+        delay_branch $branch $index
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s branch at %.1f ps against %.1f ps, %d delay buffers" $label $latency $target $index]
+}
+# A split half drives fewer registers than the leaf did, and runs early: in a trial of the
+# repeated split on run top-route10's placement, clkbuf_leaf_29_u_soft_port.port_clk kept 2 of
+# its 8 registers, and u_soft_port.port_data_q[17] stood 51.6 ps before the port registers'
+# mean at global route. Each leaf of a split family is delayed to the family's latest.
+proc balance_splits {} {
+    set members {}
+    dict for {name family} $::split_family {
+        dict lappend members $family $name
+    }
+    set delayed 0
+    dict for {family names} $members {
+        set means {}
+        foreach name $names {
+            set inst [$::block findInst $name]
+            set pins {}
+            foreach term [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$term isInputSignal]} {
+                    lappend pins [iterm_name $term]
+                }
+            }
+            dict set means $name [list [mean_latency $pins] $pins]
+        }
+        set latest [tcl::mathfunc::max {*}[lmap {name value} $means {lindex $value 0}]]
+        dict for {name value} $means {
+            lassign $value latency pins
+            if {$latency < $latest - $::clock_balance_ps} {
+                balance split [$::block findInst $name] $pins $latest
+                incr delayed
+            }
+        }
+    }
+    puts "clock: $delayed split leaves delayed to their family's latest"
+}
+balance_splits
+stage_time balance_splits $start
 balance_gates
 stage_time balance_gates $start
 
@@ -653,15 +847,6 @@ set slice_latency [view_latency build/[lindex $blocks 0]/[lindex $blocks 0]_ss.l
 
 set north_names [lmap term $north_pins {iterm_name $term}]
 set slice_names [lmap inst $slices {string cat [$inst getName]/clk}]
-proc balance {label branch pins target} {
-    for {set index 0} {$index < $::clock_delay_limit} {incr index} {
-        set latency [mean_latency $pins]
-        if {$latency >= $target - $::clock_balance_ps} break
-        delay_branch $branch $index
-        estimate_parasitics -placement
-    }
-    puts [format "clock: %s branch at %.1f ps against %.1f ps, %d delay buffers" $label $latency $target $index]
-}
 lassign [::clock_arrival::measure clk] name pins means
 set top_latency [expr {1e12 * [dict get $means ss]}]
 puts [format "clock: top registers at %.1f ps mean, slices %.1f ps inside" $top_latency $slice_latency]
@@ -830,6 +1015,116 @@ proc retap_late_ports {} {
         [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# Port registers that stay late after the retap. In run top-route10 17 ungated rebuild registers
+# (u_rebuild.checked_q[1] worst, 537.4 ps against a mean of 464.0 ps at SS at sign-off) found no
+# earlier buffer within reach, and at the tree's stage the latest stood 57.7 ps after the mean.
+# Ungated port registers in the south part still more than port_late_ps after the mean get a
+# branch of their own from the clock port, like the late gates: repeaters every branch_step_um
+# along the south edge and north to them, one leaf buffer for each group no wider than
+# leaf_span_um, and delay buffers at the branch's root to bring them to the mean.
+proc late_port_branch {} {
+    set ::root_of {}
+    sta::worst_slack_cmd max
+    set pins [port_register_clock_pins]
+    set arrivals [lmap term $pins {pin_arrival [iterm_name $term]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set late {}
+    foreach term $pins arrival $arrivals {
+        if {$arrival <= $mean + $::port_late_ps} continue
+        if {[clock_root [$term getNet]] ne "clk"} continue
+        lassign [$term getAvgXY] found x y
+        # the branch runs in the south part only, where its repeaters stand on rows
+        if {$y >= [lindex [row_span] 1]} continue
+        lappend late [list $term $x $y]
+    }
+    if {![llength $late]} {
+        puts "clock: no ungated port register late after the retap"
+        return
+    }
+    # groups no wider than leaf_span_um, split at the median of the longer side
+    set groups [list $late]
+    set done {}
+    while {[llength $groups]} {
+        set group [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        set xs [lsort -integer [lmap sink $group {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $group {lindex $sink 2}]]
+        set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+        if {[llength $group] < 2 || [um [expr {$dx + $dy}]] <= $::leaf_span_um} {
+            lappend done $group
+            continue
+        }
+        set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $group]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set gx 0.0
+    set gy 0.0
+    foreach sink $late {
+        set gx [expr {$gx + [lindex $sink 1]}]
+        set gy [expr {$gy + [lindex $sink 2]}]
+    }
+    set gx [um [expr {$gx / [llength $late]}]]
+    set gy [um [expr {$gy / [llength $late]}]]
+    # an L from the port along the south edge, then north to the registers
+    set points {}
+    set x $::port_x
+    set y 6.0
+    while {abs($gx - $x) > $::branch_step_um} {
+        set x [expr {$x + ($gx > $x ? 1 : -1) * $::branch_step_um}]
+        lappend points [list $x $y]
+    }
+    set x $gx
+    while {abs($gy - $y) > $::branch_step_um} {
+        set y [expr {$y + ($gy > $y ? 1 : -1) * $::branch_step_um}]
+        lappend points [list $x $y]
+    }
+    set net [clock_net clk_ports]
+    set root [place_buffer clkbuf_ports_root $::clock_root_buffer [expr {$::port_x - 4.0}] 6.0 \
+        [$::block findNet clk] $net]
+    set index 0
+    foreach point $points {
+        set next [clock_net clk_ports_$index]
+        place_buffer clkbuf_ports_$index $::clock_root_buffer {*}$point $net $next
+        set net $next
+        incr index
+    }
+    set names {}
+    set leaf 0
+    foreach group $done {
+        set cx 0.0
+        set cy 0.0
+        foreach sink $group {
+            set cx [expr {$cx + [lindex $sink 1]}]
+            set cy [expr {$cy + [lindex $sink 2]}]
+        }
+        set leaf_net [clock_net clk_ports_leaf$leaf]
+        place_buffer clkbuf_ports_leaf$leaf BUFx8_ASAP7_75t_L [um [expr {$cx / [llength $group]}]] \
+            [um [expr {$cy / [llength $group]}]] $net $leaf_net
+        foreach sink $group {
+            set term [lindex $sink 0]
+            lappend names [iterm_name $term]
+            $term disconnect
+            $term connect $leaf_net
+        }
+        incr leaf
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock: %d late port registers in %d groups on a branch of %d repeaters from the port" \
+        [llength $late] [llength $done] [llength $points]]
+    balance ports $root $names $mean
+    sta::worst_slack_cmd max
+    set arrivals [lmap term $pins {pin_arrival [iterm_name $term]}]
+    puts [format "clock: port registers now %.1f / %.1f / %.1f ps min / mean / max" \
+        [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    set order [lsort -real -decreasing -index 1 [lmap term $pins arrival $arrivals {list [iterm_name $term] $arrival}]]
+    foreach pair [lrange $order 0 4] {
+        puts [format "clock: late port register %s at %.1f ps" {*}$pair]
+    }
+}
+
 # Useful skew. The tracker's ownership release (u_tracker.in_sector0_q through about 530 ps of
 # logic in the south part) reaches each soft launch register's syn_zero_q in the north strip
 # across the slice row, -189.8 ps at sign-off of run top-route9, while the same register's own
@@ -885,9 +1180,12 @@ proc useful_skew {} {
 
 retap_late_ports
 stage_time retap_late_ports $start
+late_port_branch
+stage_time late_port_branch $start
 
 clear_channels "tree balanced"
 detailed_placement
+channel_repeaters "tree balanced" SIGNAL
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
@@ -895,7 +1193,19 @@ report_worst_slack -min -digits 1
 
 # Scan hops stitched by location cross the north strip, and routed detours took their scan-in
 # slew past the limit, so slew and load are mended here with a margin.
-repair_design -slew_margin 20 -cap_margin 20
+# A wire longer than max_wire_um gets repeaters whatever the estimate says: in run top-route10
+# 30 two-pin nets of about 190 um along the row's south edge (command0_data[243] from
+# _32934_, an AO21x2, to u_slice3) read up to 403.8 ps of slew at SS after routing.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_um
+# The slew repair puts its long-wire buffers on the nets' paths, over the slices too, and the
+# channels' clearing and legalization then take them to the row's edges, where a net from one
+# edge to the other crosses the row again: in a trial on run top-route10's placement, 26 such
+# nets after this stage, one of them on the worst setup path (logic_rst_n to
+# u_soft_port.llr_select[14].skid_select_q, 193 ps in that wire). So each repair is legalized
+# and cleared out of the channels before the crossings are looked for.
+clear_channels "slew repaired"
+detailed_placement
+channel_repeaters "slew repaired" SIGNAL
 stage_time repair_design $start
 useful_skew
 stage_time useful_skew $start
@@ -939,6 +1249,7 @@ stage_time repair_hold $start
 
 clear_channels "repairs done"
 detailed_placement
+channel_repeaters "repairs done" SIGNAL
 optimize_mirroring
 check_placement -verbose
 global_connect

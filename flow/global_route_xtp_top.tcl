@@ -25,10 +25,16 @@ foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set x1 [expr {[lindex $east 0] / double($dbu)}]
     set y0 [expr {min([lindex $west 1], [lindex $east 1]) / double($dbu)}]
     set y1 [expr {max([lindex $west 3], [lindex $east 3]) / double($dbu)}]
-    foreach {layer adjustment} $channel_route_adjustments {
-        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+    # a window half-way up keeps M2 and M3 for the pins of the repeaters that the tree's stage
+    # puts there on nets across the row (flow/cts_xtp_top.tcl)
+    set middle [expr {($y0 + $y1) / 2.0}]
+    foreach {from to} [list $y0 [expr {$middle - $crossing_window_um}] [expr {$middle + $crossing_window_um}] $y1] {
+        foreach {layer adjustment} $channel_route_adjustments {
+            set_global_routing_region_adjustment [list $x0 $from $x1 $to] -layer $layer -adjustment $adjustment
+        }
     }
-    puts [format "grt: channel %.2f to %.2f um, %.2f to %.2f um: %s" $x0 $x1 $y0 $y1 $channel_route_adjustments]
+    puts [format "grt: channel %.2f to %.2f um, %.2f to %.2f um but %.2f to %.2f um: %s" $x0 $x1 $y0 $y1 \
+        [expr {$middle - $crossing_window_um}] [expr {$middle + $crossing_window_um}] $channel_route_adjustments]
     incr channels
 }
 if {$channels != [llength $row] - 1 || $channels < 1} {

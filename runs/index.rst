@@ -322,3 +322,13 @@ markers in sign-off.
      - 0 after the route and after each ECO round's route
      - 5,624.7 (cells, final)
      - top-route10.rst
+   * - top-route11 (the commit that adds its record, slice of slice-route5)
+     - xtp_top
+     - route (0 markers); first routed ECO round in progress when this row was written
+     - -33.1 (extracted route, before the ECO); -26.3 at global route
+     - -738.9 (global route)
+     - -46.8 (extracted route, before the ECO)
+     - 0
+     - 0 after the route
+     - not yet measured
+     - top-route11.rst

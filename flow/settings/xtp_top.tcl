@@ -64,6 +64,13 @@ set branch_step_um 60.0
 # late port registers move to an earlier clock buffer within this reach (flow/cts_xtp_top.tcl)
 set port_late_ps 20.0
 set port_tap_um 60.0
+# nets across the slice row get a repeater half-way up a channel, in a window of this half-height
+# where M2 and M3 stay open (flow/cts_xtp_top.tcl, flow/global_route_xtp_top.tcl)
+set crossing_buffer BUFx12f_ASAP7_75t_L
+set crossing_clock_buffer BUFx8_ASAP7_75t_L
+set crossing_window_um 6.0
+# longest wire that the repairs leave without a repeater (flow/cts_xtp_top.tcl and the ECO rounds)
+set max_wire_um 180.0
 # registers clocked later by useful skew, at most this many ps (flow/cts_xtp_top.tcl)
 set useful_skew {u_soft_launch*.syn_zero_q* 250.0}
 set hold_margin_ps 10

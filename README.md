@@ -42,6 +42,17 @@ handoff pass, flat-timing fails on the same setup path (its hold, -6.0 ps in
 run top-route9, now passes). No release has been made: release 1.0 waits for a
 `make signoff` from a clean checkout, which has not been run.
 
+Run top-route11 (runs/top-route11.rst) builds the top with the next changes
+of the flow: a repeater half-way up a channel for every net that crosses the
+slice row (the worst setup path and four of the slew misses above crossed in
+one wire of about 190 um), repeaters on every wire over 180 um, leaves split
+until none is wider than 100 um and delayed to their family's latest, and a
+branch of its own for the ungated port registers that stay late. At the time
+of this README it had routed with 0 markers and read setup -33.1 ps and hold
+-46.8 ps on its extracted route before its routed ECO rounds (run top-route10:
+-69.4 ps and -55.5 ps); its ECO rounds, final database and sign-off are not
+yet on record, and every figure below is still from run top-route10.
+
 The figures below come from the runs named in the last column, recorded under
 runs/. Run top-route10 was built from commit 1395cb4, whose ECO stages stopped
 three times and were mended in flow/eco_xtp_top.tcl and flow/eco2_xtp_top.tcl
