@@ -93,12 +93,12 @@ Results
 
 The slice's figures come from the sign-off run of run slice-route5 (commit
 e168d93, the floorplan and grid of run slice-route4, with the same drop) and the top's from
-the sign-off run of run top-route10 (commit 1395cb4 with commit 214ad19's
-ECO fixes), whose ir check passed within the top's share of 2.0%. That run
-ended SIGNOFF OPEN on other checks (runs/top-route10.rst), so the top's static
-drop is measured on its current grid, outline and RTL but the top is not
-signed off. ``make targets`` on these two runs adds the levels to 1.43% on VDD
-and 2.07% on VSS at 1.25 times virus power, against 3% (1.29% and 1.58% with
+the sign-off run of run top-route11 (commit 8cbf589), whose ir check passed
+within the top's share of 2.0%. That run ended SIGNOFF OPEN on other checks
+(runs/top-route11.rst), so the top's static drop is measured on its current
+grid, outline and RTL but the top is not signed off. ``make targets`` on these
+two runs adds the levels to 1.37% on VDD and 1.83% on VSS at 1.25 times virus
+power, against 3% (1.43% and 2.07% with run top-route10, 1.29% and 1.58% with
 run top-route9).
 
 .. list-table::
@@ -122,24 +122,24 @@ run top-route9).
      - clkbuf_leaf_3_clk (68.53, 54.27 um), run slice-route5
    * - xtp_top
      - VDD
-     - 5.96 mV, 0.852%
-     - 1.06%
-     - _34910_ (370.01, 108.27 um), run top-route10
+     - 5.63 mV, 0.804%
+     - 1.01%
+     - _34910_ (370.01, 108.27 um), run top-route11
    * - xtp_top
      - VSS
-     - 9.63 mV, 1.375%
-     - 1.72%
-     - delaybuf_18_clk (202.45, 113.94 um), run top-route10
+     - 8.31 mV, 1.187%
+     - 1.48%
+     - delaybuf_18_clk (202.45, 113.94 um), run top-route11
    * - both levels
      - VDD
      -
-     - 0.37% + 1.06% = 1.43%
-     - make targets, runs slice-route5 and top-route10
+     - 0.37% + 1.01% = 1.37%
+     - make targets, runs slice-route5 and top-route11
    * - both levels
      - VSS
      -
-     - 0.35% + 1.72% = 2.07%
-     - make targets, runs slice-route5 and top-route10
+     - 0.35% + 1.48% = 1.83%
+     - make targets, runs slice-route5 and top-route11
 
 .. image:: ir_xtp_slice_VDD.png
    :width: 45%
@@ -176,18 +176,20 @@ judged by sign-off's ir check:
        syndrome channels, over the macros' rows only
      - 0.294% / 0.278%
 
-The top's maps below are those of run top-route10, drawn by make ir-maps'
+The top's maps below are those of run top-route11, drawn by make ir-maps'
 script from its sign-off run's voltage files.
 
 .. image:: ir_xtp_top_VDD.png
    :width: 45%
-   :alt: xtp_top VDD drop, run top-route10
+   :alt: xtp_top VDD drop, run top-route11
 
 .. image:: ir_xtp_top_VSS.png
    :width: 45%
-   :alt: xtp_top VSS drop, run top-route10
+   :alt: xtp_top VSS drop, run top-route11
 
-In run top-route10 the worst VSS node is the clock's delay buffer
+In run top-route11 the worst nodes stand where they stood in run top-route10,
+and both fell (0.804% VDD, 1.187% VSS, from 0.852% and 1.375%); the cause of
+the fall was not analysed. In run top-route10 the worst VSS node is the clock's delay buffer
 delaybuf_18_clk (202.4, 113.9 um), at the south edge of the slice row above
 the clock port, where the tree's macro branch strings its delay buffers; the
 worst VDD node (_34910_, 370.0, 108.3 um) lies in the 8 um channel between

@@ -322,13 +322,13 @@ markers in sign-off.
      - 0 after the route and after each ECO round's route
      - 5,624.7 (cells, final)
      - top-route10.rst
-   * - top-route11 (the commit that adds its record, slice of slice-route5)
+   * - top-route11 (commit 8cbf589, slice of slice-route5)
      - xtp_top
-     - route (0 markers); first routed ECO round in progress when this row was written
-     - -33.1 (extracted route, before the ECO); -26.3 at global route
-     - -738.9 (global route)
-     - -46.8 (extracted route, before the ECO)
+     - route (0 markers), two routed ECO rounds (0 markers), final, GDS, sign-off with every check
+     - -1.7 (sign-off, func, SS, 18 endpoints); +8.2 (final report); -26.3 at global route
+     - -6.7 (sign-off)
+     - +4.1 (sign-off)
      - 0
-     - 0 after the route
-     - not yet measured
+     - 0 after the route and after each ECO round's route; drc passes at sign-off
+     - 5,750.3 (cells, final)
      - top-route11.rst

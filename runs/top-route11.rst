@@ -3,9 +3,10 @@ xtp_top: repeaters for nets across the slice row, narrower leaves, late port bra
 =====================================================================================
 
 Run top-route11 is make's build of the top (``make top NUM_THREADS=8``) on the
-slice of run slice-route5 (no input of the slice changed), from the commit
-that adds this record's flow changes (flow/cts_xtp_top.tcl,
-flow/global_route_xtp_top.tcl, flow/settings/xtp_top.tcl). Its floorplan to
+slice of run slice-route5 (no input of the slice changed), from commit
+8cbf589, which adds this record's flow changes (flow/cts_xtp_top.tcl,
+flow/global_route_xtp_top.tcl, flow/settings/xtp_top.tcl). Cell area of the
+final layout: 5,750.6 um2 (sign-off figure cell_area_um2). Its floorplan to
 placement are those of run top-route10: the changed settings are read only by
 the tree's and the global route's stages, and the floorplan, grid, scan and
 placement databases that make rebuilt from the new settings (placement
@@ -175,5 +176,89 @@ Its route sessions stopped three times on a pin without access point
 (DRT-1231), each on the SE pin of a scan flop that the round had not changed:
 sx_ext_data[799] (session 0), u_tracker.slot[3].recovering_q[4] (session 1,
 about 10 minutes in each) and sx_ext_data[331] (session 2, after its second
-iteration, 734 and 251 markers). The ECO script mirrors the named cell and
-routes its nets again each time; the fourth session is its last attempt.
+iteration, 734 and 251 markers). The ECO script mirrored the named cell and
+routed its nets again each time; the fourth session routed to 0 markers (760,
+263, 230, 3, 0; 2,235 s). The round took 5,958 s in all, against 2,114 s in
+run top-route10, most of it in the three stopped sessions.
+
+The second round on the first round's extracted route:
+
+.. code-block:: text
+
+   eco2 routed, extracted: setup 8.2 ps, hold 4.1 ps       (run top-route10: -70.0 / -16.2 ps)
+   eco2: 4 slew and 0 capacitance misses
+   [INFO RSZ-0034] Found 28 slew violations.
+   [INFO RSZ-0039] Resized 3 instances.
+   eco2: 3 cells new or resized (0 new), 10 nets to route again
+
+Its route: 146, 123, 120, 3, 0 markers, 2,211 s for ten nets (the router's
+passes over the whole die); the stage 2,309 s.
+
+Final (flow/final.tcl, extracted)
+=================================
+
+.. code-block:: text
+
+   xtp_top 9_final, mode func
+   ss setup: WNS 8.2 ps, TNS 0.0 ps
+   ss hold: WNS 10.6 ps, TNS 0.0 ps
+   ff setup: WNS 161.6 ps, TNS 0.0 ps
+   ff hold: WNS 4.1 ps, TNS 0.0 ps
+   worst setup paths at ss:
+          8.2 ps    5 cells  sx_llr_data[500] -> u_soft_port.port_data_q[500]$_DFF_P_/D
+          8.5 ps    5 cells  sx_llr_data[454] -> u_soft_port.port_data_q[454]$_DFF_P_/D
+   xtp_top 9_final, mode shift
+   ss setup: WNS 734.9 ps, TNS 0.0 ps
+   ss hold: WNS 10.6 ps, TNS 0.0 ps
+   ff hold: WNS 4.1 ps, TNS 0.0 ps
+   outline 413.856 x 318.330 um, core 129954.9 um2, macros 69199.5 um2
+   utilization 57.9% of the core by every instance but fill (cells 5750.3 um2, taps 350.3 um2)
+   cells          39990
+   flops           7576
+
+The skid clock gate's enable path (-70.7 ps in run top-route10) is no longer
+among the worst ten; every setup path of the ten worst is an input of the soft
+exchange port into its port register.
+
+Wall time per stage (s): floorplan 9.8, pdn 175.3, scan 11.8, place 150.6,
+repair 29.6 (these five rebuilt by make from the new settings, identical
+databases), cts 579.8 and grt 128.7 (trial three, copied), route 3,163.7,
+eco 5,957.9, eco2 2,308.9, final 13.0. The trials' trees and global routes
+took about 14, 14 and 12 minutes.
+
+Sign-off
+========
+
+``signoff run signoff/xtp_top.toml -j 10`` on the final database, every check:
+
+.. code-block:: text
+
+   SIGNOFF OPEN xtp_top (not signed off): 27 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, faults
+   setup/func/SS | -0.001695 ns (at least 0), sx_llr_data[500] to u_soft_port.port_data_q[500]$_DFF_P_/D; 18 of 17215 endpoints miss, by 0.006725 ns in all
+   port_skew/func/SS/clk | 0.060678 ns (at most 0.05), rb_last$_SDFFE_PN0P_/CLK at 0.5377, mean 0.4771; 17 of 3367 port registers over
+   port_skew/func/TT/clk | 0.058672 ns (at most 0.05), rb_last$_SDFFE_PN0P_/CLK at 0.4155, mean 0.3569; 12 of 3367 port registers over
+   port_skew/func/FF/clk | 0.053615 ns (at most 0.05), rb_last$_SDFFE_PN0P_/CLK at 0.3424, mean 0.2888; 12 of 3367 port registers over
+   slew/func/TT (clocks) | 65.266 ps (at most 60), u_soft_port.skid_data_q[521]$_DFF_P_/CLK; 1 of 7576 pins over
+   slew/func/SS (electrical) | 4 pins over; worst place7537/Y 0.3272 ns (at most 0.32), _33014_/Y 0.3233 ns (at most 0.32)
+   drop/VDD | 0.80443 % (at most 2), 5.63 mV at _34910_ (370.008, 108.27)
+   drop/VSS | 1.1874 % (at most 2), 8.31 mV at delaybuf_18_clk (202.446, 113.94)
+   hold_slack_ns=0.004074, power_mw=283.16, cell_area_um2=5750.6, wire_length_um=4.2507e+05
+   drc (1,696 s), lvs, routing, hold in every mode and corner, power, ir, gatesim, bench, coverage, mutants: pass
+
+Against run top-route10: setup -1.7 ps on 18 endpoints, 6.7 ps in all (from
+-70.7 ps on 3); signal slew 4 pins at SS, worst 327.2 ps (from 37, worst
+480.9 ps); clock-pin slew 65.3 ps on 1 pin (from 84.8 ps on 21); port skew
+60.7 / 58.7 / 53.6 ps at SS / TT / FF (from 73.4 / 57.5 ps and met at FF:
+better at SS, worse at TT and FF; the worst is now rb_last, which the branch
+for late ports did not take, and this was not analysed further); IR 0.804% /
+1.187% (from 0.852% / 1.375%). The flow's final report read +8.2 ps where
+sign-off reads -1.7 ps on the same paths.
+
+Own checks, run by their Makefile recipes on these databases: scan-shift PASS
+(60 chains, 14,508 flops), four-state PASS, flat-timing FAIL in 2 of 4
+sessions (func at SS: setup -6.6 ps on the soft port's inputs and hold
+-10.8 ps from u_slice2/ext_data[230] into sx_ext_data[742], a soft port output
+register that the tree clocked late; shift at SS: the same hold path; func and
+shift at FF pass), targets PASS (IR of both levels at 1.25 times 1.37% VDD
+and 1.83% VSS, SLVT 0% of 39,990 cells), make handoff PASS. Each damaged case
+failed as it must.
