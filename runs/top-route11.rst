@@ -8,11 +8,11 @@ slice of run slice-route5 (no input of the slice changed), from commit
 flow/global_route_xtp_top.tcl, flow/settings/xtp_top.tcl). Cell area of the
 final layout: 5,750.6 um2 (sign-off figure cell_area_um2). Its floorplan to
 placement are those of run top-route10: the changed settings are read only by
-the tree's and the global route's stages, and the floorplan, grid, scan and
-placement databases that make rebuilt from the new settings (placement
-database compared byte for byte) equal those of run top-route10. Its tree and
-global route were made in a scratch build folder from a copy of the committed
-flow scripts at NUM_THREADS=8 (trial three below), copied into make's build
+the tree's and the global route's stages, and the placement database that make
+rebuilt from the new settings equals run top-route10's byte for byte (the
+floorplan, grid and scan databases were not compared). Its tree and
+global route were made in a scratch build folder from a copy of the flow
+scripts as commit 8cbf589 holds them (compared with diff -r before the commit) at NUM_THREADS=8 (trial three below), copied into make's build
 folder, and their stamps set with ``make -t top-grt NUM_THREADS=8``; make ran
 the route and every later stage.
 

@@ -28,7 +28,7 @@ with SIGNOFF PASS on run slice-route5 (commit e168d93, runs/slice-route5.rst),
 the slice rebuilt by make from an empty build folder, and `--release` passes
 there too. xtp_top is not signed off. Run top-route11 (commit 8cbf589, runs/top-route11.rst),
 built by make on the slice of run slice-route5 (its tree and global route made
-from the committed scripts in a scratch folder and copied in, as its record
+from the scripts of that commit in a scratch folder and copied in, as its record
 says), routes on M2 to M7 with 0 markers after its route and after each of its
 two routed ECO rounds. Every net that crosses the slice row now has a repeater
 in a channel; the worst setup path of run top-route10 (-70.7 ps, one wire of
@@ -48,7 +48,7 @@ top-route11). No release has been made: release
 
 The figures below come from the runs named in the last column, recorded under
 runs/. Run top-route11 was built from commit 8cbf589 (its tree and global
-route from the same committed scripts, in a scratch folder at the same thread
+route from the same scripts, compared file by file, in a scratch folder at the same thread
 count); the commit after it changes documents, records and signoff/pending
 only, so make reruns no stage of either level for it. Run top-route10 was
 built from commit 1395cb4 with the ECO fixes of commit 214ad19. Run
