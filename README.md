@@ -49,8 +49,8 @@ top-route11). No release has been made: release
 The figures below come from the runs named in the last column, recorded under
 runs/. Run top-route11 was built from commit 8cbf589 (its tree and global
 route from the same scripts, compared file by file, in a scratch folder at the same thread
-count); the commit after it changes documents, records and signoff/pending
-only, so make reruns no stage of either level for it. Run top-route10 was
+count); the commits after it change documents, records and signoff/pending
+only, so make reruns no stage of either level for them. Run top-route10 was
 built from commit 1395cb4 with the ECO fixes of commit 214ad19. Run
 slice-route5 was built from commit
 e168d93 and slice-route4 from commit ef73128. The open items are listed in
