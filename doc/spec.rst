@@ -907,6 +907,16 @@ its estimated wire. With the extracted parasitics alone such a net had none,
 and run top-route9's second round read setup +3.6 ps after its slew repair and
 -189.8 ps once routed.
 
+The second routed round mends setup to a margin of 15 ps, since on run
+top-route11 its own figures read +8.2 ps on the soft exchange port's inputs
+where sign-off read -1.7 ps on the same database (the launch clock at the
+input delays' reference pin, sx_ext_data[950]/CLK, at 503.7 ps in the flow and
+513.6 ps in sign-off). Its slew repair keeps a margin of 20% (four pins that
+the 10% margin left read up to 327.2 ps at sign-off against 320 ps), and the
+driver of any clock pin over 66 ps of slew at SS takes the next size up (the
+one pin over sign-off's 60 ps at TT, u_soft_port.skid_data_q[521]/CLK, read
+65.3 ps at TT and 74.7 ps at SS).
+
 
 Power grid and clock tree
 =========================
@@ -991,18 +1001,39 @@ the tree's stage move to a register-tree clock buffer within 60 um that brings
 them nearer the mean, never earlier than the mean less 20 ps (65 registers in
 run top-route10).
 Ungated port registers in the south part that are still more than 20 ps late
-after that get a branch of their own from the clock port, like the late gates,
-with one leaf buffer for each group of them no wider than 100 um and delay
-buffers at its root up to the mean: in run top-route10 17 ungated rebuild
-registers had found no earlier buffer within reach and set the port-register
-skew at 73.4 ps at SS (u_rebuild.checked_q[1], 537.4 ps against a mean of
-464.0 ps).
+after that are grouped, no group wider than 100 um, and fed from the clock
+port: in run top-route10 17 ungated rebuild registers had found no earlier
+buffer within reach and set the port-register skew at 73.4 ps at SS
+(u_rebuild.checked_q[1], 537.4 ps against a mean of 464.0 ps). A trunk runs
+along the south edge from the port with a repeater every 60 um, and from the
+trunk's repeater nearest each group a branch of the group's own runs north to
+its leaf buffer, with a repeater every 60 um and delay buffers at its start up
+to the port registers' mean. In run top-route11 one branch ran to the groups'
+centroid and fanned out there to leaves 85 um west and 190 um east of it
+(66.7 fF on one BUFx12f): once routed, its far leaf took 148.7 ps, and rb_last
+stood 60.7 ps after the mean at sign-off against about 35 ps at the tree's
+stage.
 
 The top's hold repair gives the slices' inputs 15 ps more margin than the rest
 (an uncertainty on the slices' clock pins in the flow's repair sessions only):
 flat timing of runs top-route9 and slice-route5 read -6.0 ps at FF into
 u_slice1/soft_beat_q[0] where the top's timing on the slice's view read
-+6.3 ps. The view's 12 ps of optimism on that arc is not explained.
++6.3 ps. The view's 12 ps of optimism on that arc is not explained; the
+view's setup and hold constraints do not change with the constraints'
+derates, so the slice's internal clock paths are not derated in them.
+
+The slice's Liberty views are written before anything times the slice in
+the writing session (flow/timing_view.tcl). Written after a timing report, as
+they were up to run top-route11, the SS view gave ext_data[230] 389.0 ps of
+clock-to-output at its smallest load index, against 354.0 ps written first
+in the same session; the later model seems to start from the arrival at the
+constraints' 11 fF port load and add the table's load on top. On run
+top-route11 the top read 366.0 ps from u_slice2/clk to ext_data[230] where
+flat timing read 330.3 ps, and its sign-off passed a hold path into
+sx_ext_data[742] that flat timing missed by 10.8 ps at SS. The output arcs of
+the views now fall by up to 37.0 ps (15.6 ps on average over every table
+entry of the SS view), and their setup and hold constraints and clock tree
+paths are unchanged. The top's hand-off views are written the same way.
 
 
 Sizes and margins

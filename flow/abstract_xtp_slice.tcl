@@ -23,17 +23,12 @@ if {$view eq "lef"} {
     exit
 }
 
-# The slice's SDC is read without its set_driving_cell, which write_timing_model would
-# otherwise fold into every arc of the view (about 25 ps on ASAP7).
+# The constraints are read without set_driving_cell, and the view is written before the design
+# is timed in the session (flow/timing_view.tcl).
+source flow/timing_view.tcl
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $sdc_file
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+read_view_sdc $sdc_file
 
 read_spef $::env(SLICE_SPEF)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+write_view ${design}_$view $design $views/${design}_$view.lib

@@ -712,6 +712,22 @@ proc balance {label branch pins target} {
     }
     puts [format "clock: %s branch at %.1f ps against %.1f ps, %d delay buffers" $label $latency $target $index]
 }
+# as balance, with as many delay buffers at once as the shortfall holds at 30 ps each (a BUFx4
+# delay buffer takes about 23 ps at SS), for branches that start far ahead of their target
+proc balance_coarse {label branch pins target} {
+    set index 0
+    while {$index < $::clock_delay_limit} {
+        set latency [mean_latency $pins]
+        set short [expr {$target - $::clock_balance_ps - $latency}]
+        if {$short <= 0} break
+        set count [expr {max(1, min($::clock_delay_limit - $index, int($short / 30.0)))}]
+        for {set k 0} {$k < $count} {incr k; incr index} {
+            delay_branch $branch $index
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s branch at %.1f ps against %.1f ps, %d delay buffers" $label $latency $target $index]
+}
 # A split half drives fewer registers than the leaf did, and runs early: in a trial of the
 # repeated split on run top-route10's placement, clkbuf_leaf_29_u_soft_port.port_clk kept 2 of
 # its 8 registers, and u_soft_port.port_data_q[17] stood 51.6 ps before the port registers'
@@ -1059,39 +1075,18 @@ proc late_port_branch {} {
         set half [expr {[llength $sorted] / 2}]
         lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
-    set gx 0.0
-    set gy 0.0
-    foreach sink $late {
-        set gx [expr {$gx + [lindex $sink 1]}]
-        set gy [expr {$gy + [lindex $sink 2]}]
-    }
-    set gx [um [expr {$gx / [llength $late]}]]
-    set gy [um [expr {$gy / [llength $late]}]]
-    # an L from the port along the south edge, then north to the registers
-    set points {}
-    set x $::port_x
-    set y 6.0
-    while {abs($gx - $x) > $::branch_step_um} {
-        set x [expr {$x + ($gx > $x ? 1 : -1) * $::branch_step_um}]
-        lappend points [list $x $y]
-    }
-    set x $gx
-    while {abs($gy - $y) > $::branch_step_um} {
-        set y [expr {$y + ($gy > $y ? 1 : -1) * $::branch_step_um}]
-        lappend points [list $x $y]
-    }
-    set net [clock_net clk_ports]
+    # A trunk along the south edge from the port, a repeater every branch_step_um, and from the
+    # trunk's node nearest each group a branch of the group's own north to its leaf, each branch
+    # balanced to the mean on its own. In run top-route11 a single branch ran to the groups'
+    # centroid and fanned out from there to leaves 85 um west and 190 um east of it
+    # (clk_ports_0, 66.7 fF): once routed, its far leaf clkbuf_ports_leaf1 took 148.7 ps, and
+    # rb_last stood 60.7 ps after the port registers' mean at sign-off, against about 35 ps at
+    # the tree's stage.
+    set step $::branch_step_um
     set root [place_buffer clkbuf_ports_root $::clock_root_buffer [expr {$::port_x - 4.0}] 6.0 \
-        [$::block findNet clk] $net]
-    set index 0
-    foreach point $points {
-        set next [clock_net clk_ports_$index]
-        place_buffer clkbuf_ports_$index $::clock_root_buffer {*}$point $net $next
-        set net $next
-        incr index
-    }
-    set names {}
-    set leaf 0
+        [$::block findNet clk] [clock_net clk_ports]]
+    set nodes [dict create 0 clk_ports]
+    set centres {}
     foreach group $done {
         set cx 0.0
         set cy 0.0
@@ -1099,22 +1094,63 @@ proc late_port_branch {} {
             set cx [expr {$cx + [lindex $sink 1]}]
             set cy [expr {$cy + [lindex $sink 2]}]
         }
+        set cx [um [expr {$cx / [llength $group]}]]
+        set cy [um [expr {$cy / [llength $group]}]]
+        set node [expr {int(round(($cx - $::port_x) / $step))}]
+        lappend centres [list $cx $cy $node]
+        set side [expr {$node > 0 ? 1 : -1}]
+        for {set k $side} {abs($k) <= abs($node)} {incr k $side} {
+            if {[dict exists $nodes $k]} continue
+            set name clk_ports_trunk[expr {$k > 0 ? "e$k" : "w[expr {-$k}]"}]
+            place_buffer clkbuf_ports_trunk[expr {$k > 0 ? "e$k" : "w[expr {-$k}]"}] $::clock_root_buffer \
+                [expr {$::port_x + $k * $step}] 6.0 [$::block findNet [dict get $nodes [expr {$k - $side}]]] \
+                [clock_net $name]
+            dict set nodes $k $name
+        }
+    }
+    set branches {}
+    set repeaters [expr {[dict size $nodes] - 1}]
+    set leaf 0
+    foreach group $done centre $centres {
+        lassign $centre cx cy node
+        set x [expr {$::port_x + $node * $step}]
+        set y 8.0
+        set net [clock_net clk_ports_g${leaf}_0]
+        set first [place_buffer clkbuf_ports_g${leaf}_0 $::clock_root_buffer $x $y \
+            [$::block findNet [dict get $nodes $node]] $net]
+        set index 1
+        while {abs($cy - $y) > $step} {
+            set y [expr {$y + ($cy > $y ? 1 : -1) * $step}]
+            set x [expr {$x + 0.5 * ($cx - $x)}]
+            set next [clock_net clk_ports_g${leaf}_$index]
+            place_buffer clkbuf_ports_g${leaf}_$index $::clock_root_buffer $x $y $net $next
+            set net $next
+            incr index
+            incr repeaters
+        }
         set leaf_net [clock_net clk_ports_leaf$leaf]
-        place_buffer clkbuf_ports_leaf$leaf BUFx8_ASAP7_75t_L [um [expr {$cx / [llength $group]}]] \
-            [um [expr {$cy / [llength $group]}]] $net $leaf_net
+        place_buffer clkbuf_ports_leaf$leaf BUFx8_ASAP7_75t_L $cx $cy $net $leaf_net
+        set group_names {}
         foreach sink $group {
             set term [lindex $sink 0]
-            lappend names [iterm_name $term]
+            lappend group_names [iterm_name $term]
             $term disconnect
             $term connect $leaf_net
         }
+        lappend branches $first $group_names
         incr leaf
     }
     detailed_placement
     estimate_parasitics -placement
-    puts [format "clock: %d late port registers in %d groups on a branch of %d repeaters from the port" \
-        [llength $late] [llength $done] [llength $points]]
-    balance ports $root $names $mean
+    puts [format "clock: %d late port registers in %d groups, on a trunk and branches of %d repeaters from the port" \
+        [llength $late] [llength $done] [expr {$repeaters + [llength $done]}]]
+    set names {}
+    set leaf 0
+    foreach {first group_names} $branches {
+        balance_coarse ports_g$leaf $first $group_names $mean
+        lappend names {*}$group_names
+        incr leaf
+    }
     sta::worst_slack_cmd max
     set arrivals [lmap term $pins {pin_arrival [iterm_name $term]}]
     puts [format "clock: port registers now %.1f / %.1f / %.1f ps min / mean / max" \

@@ -49,7 +49,29 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco2: $slew_misses slew and $cap_misses capacitance misses"
 
-if {[worst max] >= 0 && [worst min] >= 0 && !$slew_misses && !$cap_misses} {
+# clock pins over eco2_clock_slew_ps at SS: name, slew and net of each
+proc slow_clock_pins {} {
+    set found {}
+    foreach iterm [$::block getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isCore]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set name "[[$iterm getInst] getName]/CLK"
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "eco2: clock pin $name not found in the timer"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $::eco2_clock_slew_ps} {
+            lappend found $name $slew $net
+        }
+    }
+    return $found
+}
+set slow_clocks [expr {[llength [slow_clock_pins]] / 3}]
+puts "eco2: $slow_clocks clock pins over $eco2_clock_slew_ps ps at SS"
+
+if {[worst max] >= $eco2_setup_margin_ps && [worst min] >= 0 && !$slew_misses && !$cap_misses && !$slow_clocks} {
     puts "eco2: nothing to mend, the first round's database stands"
     file copy -force $build/8_eco1.odb $build/8_eco.odb
     stage_time eco2 $start
@@ -105,17 +127,44 @@ report "after the flavour swap"
 read_parasitics
 global_route -start_incremental {*}$grt_flags
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin $eco2_slew_margin -cap_margin $eco2_slew_margin
 report "after the slew repair"
-if {[worst max] < 0} {
-    repair_timing -setup -setup_margin 5 -sequence sizeup,swap
+
+# Clock pins: sign-off limits clock slew at TT (60 ps); on run top-route11 the one pin over it,
+# u_soft_port.skid_data_q[521]/CLK, read 65.3 ps at TT and 74.7 ps at SS at the end of a split
+# leaf's 21.9 fF net. The driver of each clock pin over eco2_clock_slew_ps at SS takes the next
+# size up, which keeps its input and output nets; the nets of a resized cell are routed again.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set resized_clock {}
+foreach {name slew net} [slow_clock_pins] {
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[dict exists $resized_clock [$inst getName]]} continue
+        set at [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$at < 0 || $at == [llength $clock_sizes] - 1} {
+            puts [format "eco2: clock pin %s at %.1f ps, its driver %s has no larger size" $name $slew [$inst getName]]
+            continue
+        }
+        set size [lindex $clock_sizes [expr {$at + 1}]]
+        $inst swapMaster [$db findMaster $size]
+        dict set resized_clock [$inst getName] $size
+        puts [format "eco2: clock pin %s at %.1f ps at SS, %s to %s" $name $slew [$inst getName] $size]
+    }
+}
+puts "eco2: [dict size $resized_clock] clock buffers one size up"
+
+# Setup is mended to a margin: on run top-route11 this round's own figures read +8.2 ps on the
+# soft exchange port's inputs, and sign-off read -1.7 ps on the same database.
+if {[worst max] < $eco2_setup_margin_ps} {
+    repair_timing -setup -setup_margin $eco2_setup_margin_ps -sequence sizeup,swap
     report "after the setup repair"
 }
 if {[worst min] < 0} {
     # Plain buffers only: a delay cell's delay grows steeply with its routed load. On the slice's
     # routed ECO database, a trial of this round with a hold margin of 25 ps put in 1,682 hold
     # buffers (5% of the cells; the tool's summary counted 4), so the share is kept at 2%.
-    repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 5 -setup_margin $eco2_setup_margin_ps -max_buffer_percent 2
     report "after the hold repair"
 }
 
@@ -129,6 +178,10 @@ foreach inst [$block getInsts] {
         lappend added $name
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
+        # a resized repeater or clock buffer of the tree may be FIRM, and must move to fit
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
     } elseif {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
     }

@@ -14,7 +14,7 @@ top_stamp = $(TOP_STAMPS)/$(1).$(firstword $(shell { echo '$(TOOLS) $(NUM_THREAD
 top_done = rm -f $(TOP_STAMPS)/$(1).* && touch $@
 run_top = $(TOP_RUN) $(2) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/$(1).log; exit 1; }
 
-TOP_VIEWS := $(call top_stamp,views,$(SLICE_FINAL),flow/abstract_xtp_slice.tcl flow/platform.tcl $(SLICE_SETTINGS) \
+TOP_VIEWS := $(call top_stamp,views,$(SLICE_FINAL),flow/abstract_xtp_slice.tcl flow/timing_view.tcl flow/platform.tcl $(SLICE_SETTINGS) \
     constraints/$(SLICE).sdc $(wildcard constraints/$(SLICE)/*.sdc))
 TOP_SYNTH := $(call top_stamp,synth,)
 TOP_FLOORPLAN := $(call top_stamp,floorplan,$(TOP_SYNTH) $(TOP_VIEWS))

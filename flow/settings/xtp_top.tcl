@@ -91,6 +91,12 @@ set grt_flags {-resistance_aware}
 # routed ECO
 set eco_routed_repair 1
 set eco_slew_margin 10
+# the second round (flow/eco2_xtp_top.tcl): on run top-route11, 4 pins that its slew repair
+# (margin 10%) left passed sign-off's 320 ps at SS by up to 7.2 ps, and its setup read 9.9 ps
+# better than sign-off's
+set eco2_slew_margin 20
+set eco2_setup_margin_ps 15
+set eco2_clock_slew_ps 66
 
 # run
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
