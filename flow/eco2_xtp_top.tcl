@@ -125,6 +125,14 @@ report "after the flavour swap"
 # stopped on EST-0104 in run top-route10's second round), so the estimate and the extracted
 # parasitics are made again before the incremental route that the repairs work in.
 read_parasitics
+
+# hold buffers that the routed timing no longer needs (flow/trim_hold.tcl), before the
+# incremental route starts (flow/eco_xtp_top.tcl)
+set eco_trim_setup_margin_ps $eco2_setup_margin_ps
+source flow/trim_hold.tcl
+trim_hold_buffers
+report "after the hold buffers' removal"
+
 global_route -start_incremental {*}$grt_flags
 
 repair_design -slew_margin $eco2_slew_margin -cap_margin $eco2_slew_margin

@@ -38,6 +38,10 @@ proc read_spef {args} {
     eco_read_spef {*}$args
 }
 
+# hold buffers that the routed timing no longer needs (flow/trim_hold.tcl)
+set eco_trim_setup_margin_ps $eco_setup_margin_ps
+source flow/trim_hold.tcl
+
 rename repair_design eco_slew_repair
 proc repair_design {args} {
     eco_slew_repair {*}$args
@@ -123,6 +127,12 @@ proc global_route {args} {
             eco_read_spef -corner $corner $::build/8_route.spef
         }
         set ::eco_estimated 2
+        # before the incremental route starts: inside it, a buffer's removal made the resizer ask
+        # the global router for a route at a pin of the merged net (GRT-0703 in run top-route10's
+        # first round). The merged nets lose their wires with the repairs' nets and are routed
+        # again in the incremental route.
+        trim_hold_buffers
+        report "after the hold buffers' removal"
     }
     eco_global_route {*}$args {*}$::grt_flags
     if {"-start_incremental" in $args && [info exists ::eco_failed_pin]} {

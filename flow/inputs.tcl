@@ -42,6 +42,16 @@ switch $stage {
         if {[file exists flow/eco_route_$design.tcl]} {
             lappend script flow/eco_route_$design.tcl
         }
+        # and the level's script may source more of the flow's files
+        if {[file exists flow/eco_$design.tcl]} {
+            set channel [open flow/eco_$design.tcl]
+            foreach {line sourced} [regexp -all -line -inline {^\s*source\s+(flow/\S+\.tcl)} [read $channel]] {
+                if {$sourced ni $script && $sourced ni $common} {
+                    lappend script $sourced
+                }
+            }
+            close $channel
+        }
         set files [concat $common $script flow/extract.tcl $sdc_file [glob -nocomplain [file rootname $sdc_file]/*.sdc] /opt/signoff/sdc.tcl]
     }
     final {

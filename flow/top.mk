@@ -28,7 +28,7 @@ TOP_CTS := $(call top_stamp,cts,$(TOP_PLACE))
 TOP_GRT := $(call top_stamp,grt,$(TOP_CTS))
 TOP_ROUTE := $(call top_stamp,route,$(TOP_GRT))
 TOP_ECO := $(call top_stamp,eco,$(TOP_ROUTE))
-TOP_ECO2 := $(call top_stamp,eco2,$(TOP_ECO),flow/eco2_$(TOP).tcl flow/eco_route_$(TOP).tcl flow/extract.tcl $(TOP_COMMON) \
+TOP_ECO2 := $(call top_stamp,eco2,$(TOP_ECO),flow/eco2_$(TOP).tcl flow/trim_hold.tcl flow/eco_route_$(TOP).tcl flow/extract.tcl $(TOP_COMMON) \
     constraints/$(TOP).sdc $(wildcard constraints/$(TOP)/*.sdc) /opt/signoff/sdc.tcl)
 TOP_FINAL := $(call top_stamp,final,$(TOP_ECO2))
 TOP_GDS := $(call top_stamp,gds,$(TOP_FINAL))
