@@ -907,6 +907,21 @@ its estimated wire. With the extracted parasitics alone such a net had none,
 and run top-route9's second round read setup +3.6 ps after its slew repair and
 -189.8 ps once routed.
 
+Both routed rounds first take out hold buffers that the routed timing no
+longer needs (flow/trim_hold.tcl). The tree's stage pads hold on its own
+estimate of the clock tree, and the routed tree can differ: at the global
+route of the run after top-route11 the soft exchange port's input registers
+were clocked about 40 ps before the register that their input budgets are
+taken from, where the tree's estimate had them level, and the padding of
+their inputs stood in 913 setup misses (-40.6 ps). On each endpoint that
+misses setup or lies within the round's setup margin, the hold repair's
+single-load buffers on its worst hold path are taken out, the largest first,
+while their delay on that path stays within the endpoint's hold slack less
+15 ps; the hold repair after the round's setup repair adds back what is
+needed. On run top-route11's routed database this took out 425 buffers on 290
+endpoints, and setup went from -33.1 ps to -5.0 ps before the setup repair,
+with hold unchanged.
+
 The second routed round mends setup to a margin of 15 ps, since on run
 top-route11 its own figures read +8.2 ps on the soft exchange port's inputs
 where sign-off read -1.7 ps on the same database (the launch clock at the
