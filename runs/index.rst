@@ -332,3 +332,13 @@ markers in sign-off.
      - 0 after the route and after each ECO round's route; drc passes at sign-off
      - 5,750.3 (cells, final)
      - top-route11.rst
+   * - release1 (make signoff from a clean checkout; slice at commit 07db2da, top at commit e6fab59)
+     - both
+     - slice signed off; top route (0 markers), two routed ECO rounds (0 markers), final, GDS, sign-off with every check
+     - +2.8 (sign-off, func, SS); +14.4 (final report); -26.1 at global route
+     - 0 (sign-off)
+     - -23.6 SS, -22.5 FF (sign-off, 180 and 254 endpoints)
+     - 0
+     - 0 after the route and after each ECO round's route; drc passes at sign-off
+     - 5,716.2 (cells, final)
+     - release1.rst
