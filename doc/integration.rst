@@ -203,12 +203,12 @@ registers, and sign-off requires every port register to lie within 50 ps (5%
 of the period) of that mean at every corner. An SoC register that sends to or
 takes from the block must be clocked at that mean arrival, so the SoC's tree
 must reach clk's pin earlier than those registers by the block's insertion
-delay. In the sign-off run of run top-route10 the port registers of clk lie
-up to 73.4 ps from their mean at SS (464.0 ps, make targets) and 57.5 ps at
-TT, and within 50 ps at FF; the worst are the rebuild unit's ungated
-registers (u_rebuild.checked_q[1]), so the 50 ps bound is not yet met at SS
-and TT (signoff/pending). pclk's port registers lie within 3.6 ps of their
-mean of 66.1 ps at SS.
+delay. In the sign-off of release run release1 (commit e6fab59) the port
+registers of clk lie up to 74.5 ps from their mean at SS (536.1 ps), 63.9 ps
+at TT and 58.0 ps at FF; the worst is the rebuild unit's
+u_rebuild.arrive_select[0].issue_macro_q, so the 50 ps bound is not yet met
+at any corner (signoff/pending). pclk's port registers lay within 3.6 ps of their mean of
+66.1 ps at SS in run top-route10.
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
 both clocks. Every input, clocks included, is timed as driven by
@@ -341,14 +341,14 @@ Status
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
 --record and with --release (runs slice-route4 and slice-route5). xtp_top's
-latest layout (run top-route10, commit 1395cb4 with commit 214ad19's ECO fixes) routes on M2 to M7 as the
-specification gives, with 0 markers after both routed ECO rounds, and meets
-hold at every corner, but misses setup by 70.7 ps on three endpoints (the
-soft port's owner register to the skid registers' clock-gate enable), and port
-skew at SS and TT, 21 clock pins' slew and 37 signal pins' slew stay open
-(runs/top-route10.rst). The hand-off views of
-both levels have been written and read back by make handoff from the final
-databases of runs slice-route5 and top-route10. The items
+latest layout (release run release1, commit e6fab59) routes on M2 to M7 as
+the specification gives, with 0 markers after the route and both routed ECO
+rounds, and meets setup (+2.8 ps at SS), but misses hold by 23.6 ps at SS and
+22.5 ps at FF on inputs of the soft exchange port, and port skew at every
+corner and 3 signal pins' slew stay open (runs/release1.rst). The hand-off
+views of both levels were last written and read back by make handoff from
+the final databases of runs slice-route5 and top-route11, not from
+release1's. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

@@ -98,7 +98,10 @@ a line `N passed, N failed`.
 Each own check is also run once on a damaged input from tests/cases and must
 fail there. Stages rerun when the content of their inputs changes, not their
 dates. Every stage leaves its database and log under build/LEVEL/. NUM_THREADS
-(default 8) is pinned, and runs repeat exactly at a fixed thread count. The slice's
+(default 8) is pinned. Runs repeated exactly at a fixed thread count in earlier
+sessions, but in release run release1 the top's tree and detailed route gave
+different results from a run of the same stages with the same stamps in the
+work folder (runs/release1.rst). The slice's
 views for the top are build/xtp_slice/xtp_slice.{gds,lef,v} with
 xtp_slice_{ss,tt,ff}.lib; the hand-off views for chip integration are written
 by make handoff (doc/integration.rst). make handoff has run on both levels' final
