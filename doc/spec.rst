@@ -920,7 +920,12 @@ while their delay on that path stays within the endpoint's hold slack less
 15 ps; the hold repair after the round's setup repair adds back what is
 needed. On run top-route11's routed database this took out 425 buffers on 290
 endpoints, and setup went from -33.1 ps to -5.0 ps before the setup repair,
-with hold unchanged.
+with hold unchanged. In release run release1 it took out 142 and 6 buffers,
+and sign-off then missed hold by 23.6 ps at SS on 180 of those inputs, where
+the flow's final report read +13.7 ps: on these inputs the flow's hold
+figure reads about 25 to 37 ps better than sign-off's, and 15 ps of it was not
+enough. The second round's hold repair runs only when its hold figure is
+below 0, so its +0.4 ps in that run left its 5 ps margin unused.
 
 The second routed round mends setup to a margin of 15 ps, since on run
 top-route11 its own figures read +8.2 ps on the soft exchange port's inputs
