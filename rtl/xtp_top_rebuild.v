@@ -294,13 +294,29 @@ wire [2:0] words_held = {1'b0, fifo_count_q} + {2'b00, out_valid_q} + {2'b00, is
 
 // a write of the fill takes the macro in its cycle and the read waits
 wire drain_conflict = drain_word_q[0] ? write_high_q : write_low_q;
-wire drain_issue = checked_q[drain_half_q] & (words_held <= 3'd2) & ~drain_conflict;
 
 // a fill writes macro 0 five cycles after each of its reads and macro 1 a cycle
-// later, and a running drain reads the two macros in turn. a fill that starts
-// while the drain's next word is odd issues its first read a cycle late, which
-// puts its writes out of the drain's way, because the output path holds no
-// spare word to cover a drain read that waits.
+// later, and a running drain reads the two macros in turn. the output path
+// holds no spare word to cover a drain read that waits, so the two are kept
+// in turn whichever starts first. a fill that starts while the drain's next
+// word is odd issues its first read a cycle late. a drain whose even words
+// would meet a fill's macro-0 writes holds word 0 for one cycle: a read issued
+// one or three cycles before writes four or two cycles on, a read issued five
+// cycles before writes in this cycle (the conflict above), and a running fill
+// issues its next read three cycles after one issued a cycle before.
+reg  [2:0]   issue_history_q;
+
+always @(posedge clk) begin
+    if (!logic_rst_n)
+        issue_history_q <= 3'd0;
+    else
+        issue_history_q <= {issue_history_q[1:0], issue};
+end
+
+wire fill_even_writes = issue_history_q[0] | issue_history_q[2];
+wire drain_hold = (drain_word_q == 8'd0) & fill_even_writes;
+wire drain_issue = checked_q[drain_half_q] & (words_held <= 3'd2) & ~drain_conflict & ~drain_hold;
+
 assign drain_next_odd = drain_word_q[0] ^ drain_issue;
 
 always @(posedge clk) begin

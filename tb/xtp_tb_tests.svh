@@ -223,6 +223,39 @@
       // second rebuild started in the middle of a drain
       fill_during_drain_case(300);
       fill_during_drain_case(301);
+
+      // second rebuild read started before the first buffer is checked
+      read_before_drain_case(259);
+      read_before_drain_case(261);
+    endtask
+
+    // two groups of one failed member each. slot 0's data sector completes its
+    // group, and slot 1's data sector starts the given number of cycles after
+    // it, so that slot 1's rebuild read starts a few cycles before slot 0's
+    // buffer has been checked and its drain begins. spacings of 259 and 261
+    // cycles give both phases of the fill's writes against the drain's first
+    // reads. rb_ready stays high, so rb_valid must not fall inside a sector.
+    task read_before_drain_case(int spacing);
+      group_data first;
+      group_data second;
+      int tag_first;
+      int tag_second;
+      tag_first = 70000 + 1000 * (spacing % 10);
+      tag_second = tag_first + 500;
+      reg_write(REG_MEMBERS0, 32'h003);
+      reg_write(REG_MEMBERS1, 32'h003);
+      first = make_group(2);
+      second = make_group(2);
+      queue_sector(0, 0, 1, 1, first.member[1]);
+      queue_sector(1, 1, 1, 1, second.member[1]);
+      queue_sector(0, 0, 0, 0, first.member[0], 1, -1, 0, tag_first);
+      queue_sector(1, 1, 0, 0, second.member[0], spacing + 1, -1, 0, tag_second);
+      settle();
+      wait_rebuilds();
+      if (tag_edge[tag_second] - tag_edge[tag_first] != spacing)
+        fail($sformatf("read before drain: the second data sector started %0d cycles after the first, not %0d",
+                       tag_edge[tag_second] - tag_edge[tag_first], spacing));
+      check_registers();
     endtask
 
     // the second group completes while the first one's rebuilt sector drains,
