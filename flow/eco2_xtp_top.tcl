@@ -130,6 +130,7 @@ read_parasitics
 # incremental route starts (flow/eco_xtp_top.tcl)
 set eco_trim_setup_margin_ps $eco2_setup_margin_ps
 source flow/trim_hold.tcl
+port_hold_margin
 trim_hold_buffers
 report "after the hold buffers' removal"
 
@@ -168,7 +169,9 @@ if {[worst max] < $eco2_setup_margin_ps} {
     repair_timing -setup -setup_margin $eco2_setup_margin_ps -sequence sizeup,swap
     report "after the setup repair"
 }
-if {[worst min] < 0} {
+# It runs whenever hold is below its margin (release run release1's round read +0.4 ps and
+# left it unused).
+if {[worst min] < 5} {
     # Plain buffers only: a delay cell's delay grows steeply with its routed load. On the slice's
     # routed ECO database, a trial of this round with a hold margin of 25 ps put in 1,682 hold
     # buffers (5% of the cells; the tool's summary counted 4), so the share is kept at 2%.

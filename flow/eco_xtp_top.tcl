@@ -131,6 +131,7 @@ proc global_route {args} {
         # the global router for a route at a pin of the merged net (GRT-0703 in run top-route10's
         # first round). The merged nets lose their wires with the repairs' nets and are routed
         # again in the incremental route.
+        port_hold_margin
         trim_hold_buffers
         report "after the hold buffers' removal"
     }

@@ -1,5 +1,6 @@
 # Used by both routed ECO rounds of the top (flow/eco_xtp_top.tcl, flow/eco2_xtp_top.tcl), which
-# set eco_trim_setup_margin_ps and have the routed parasitics read and ::block set.
+# set eco_trim_setup_margin_ps and have the routed parasitics read and ::block set, and call
+# port_hold_margin before trim_hold_buffers.
 #
 # Hold buffers that the routed timing no longer needs. The tree's stage pads hold on its own
 # estimate of the clock tree, and the routed tree can differ: on the global route of the run after
@@ -15,6 +16,41 @@
 # 425 hold buffers on 290 endpoints, and setup went from -33.1 ps to -5.0 ps with hold unchanged
 # (-46.8 ps, on scan paths that the round's hold repair then mends).
 set eco_trim_hold_margin_ps 15
+
+# The registers behind the inputs whose budgets count from the mean clock arrival (sx_*, hs0_*,
+# hs1_*, rb_ready) keep port_hold_margin_ps of hold margin more in both routed rounds, in the
+# trimming above and in the hold repairs. Release run release1's final database read +13.7 ps
+# of hold at SS in the flow and -23.6 ps at sign-off on sx_llr_data[99] to
+# u_soft_port.port_data_q[99], where the trimming had kept 15 ps of the flow's slack: sign-off
+# takes these budgets from its own reference register and its own parasitics. The margin is the
+# 37.3 ps between the two figures, rounded up.
+set port_hold_margin_ps 40
+proc port_hold_margin {} {
+    set ports {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[string match sx_* $name] || [string match hs0_* $name] || [string match hs1_* $name]
+                || $name eq "rb_ready"} {
+            lappend ports $port
+        }
+    }
+    if {![llength $ports]} {
+        error "port hold margin: no budgeted input found"
+    }
+    set pins {}
+    foreach cell [all_fanout -from $ports -endpoints_only -only_cells] {
+        if {[get_property $cell ref_name] in $::blocks} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin]} {
+            lappend pins $clock_pin
+        }
+    }
+    if {![llength $pins]} {
+        error "port hold margin: no register behind [llength $ports] budgeted inputs"
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::port_hold_margin_ps}] $pins
+    puts "hold: [llength $pins] clock pins of registers behind [llength $ports] budgeted inputs with $::port_hold_margin_ps ps of hold margin more"
+}
 proc trim_hold_buffers {} {
     set remove {}
     set ends 0
