@@ -353,15 +353,14 @@ is not FREE count as the old group's. A slot becomes FREE when its group takes
 the zero check or is lost, when its rebuild read has finished, and when it is
 closed.
 
-The group tracker decides each sector at its beat 0 and judges each group when
-it is complete, as given under Group tracker in the specification. Drops and
-duplicates appear in the counters, and the outcome of a group appears in
-IRQ_STATUS, in the counters and on the rebuilt-sector port.
+The group tracker decides each sector when its beat 0 is accepted and judges
+each group when it is complete, as given under Group tracker in the
+specification. Drops and duplicates appear in the counters, and the outcome of
+a group appears in IRQ_STATUS, in the counters and on the rebuilt-sector port.
 
 Each stream takes one beat a cycle, including declarations and dropped
 sectors. A stream waits only while it is ahead of the other stream in one
-group, and for a few cycles when a recovered sector ends a soft exchange. At
-full rate hard_sector_cycles is 128.
+group. At full rate hard_sector_cycles is 128.
 
 
 Soft exchange
@@ -390,9 +389,10 @@ The exchange runs in rounds. Each round consists of the following, in order.
        number.
 
 An update beat is in order when it is the next beat of the pass in progress,
-beat 0 of soft slot 1 after a complete pass of soft slot 0, or beat 0 of soft
-slot 0 while no pass is in progress. The last starts a new round, also after
-step 1, which is then restarted. Every other update beat is out of order.
+beat 0 of soft slot 1 while the pass of soft slot 1 is expected and has not
+begun (SOFT phase 2), or beat 0 of soft slot 0 while no pass is in progress.
+The last starts a new round, also after step 1, which is then restarted.
+Every other update beat is out of order.
 
 An update beat is taken when its group owns the soft state and it is in order.
 Otherwise it is dropped and counted in SOFT_DROP_COUNT. A dropped beat does not
@@ -403,9 +403,10 @@ ends the exchange, or until the group is closed.
 Every extrinsic request returns exactly one beat on sx_ext_valid, with the same
 group, soft slot and beat number, in the order in which the requests were
 accepted. A request returns seven edges after the edge that accepted it, unless
-it is accepted within U edges after an update beat, or at once behind such a
-request. It may then wait in the input skid buffer and returns up to U edges
-later.
+it is accepted within U edges after an update beat, or as the next request
+after such a request, with no edge between at which sx_llr_ready is high and
+no beat is offered. It may then wait in the input skid buffer and returns up
+to U edges later.
 A request is refused when its group does not own the soft state or when the
 round's two update passes are not complete. A refused request returns zeros
 and is counted in EXT_REFUSED_COUNT. The values of an extrinsic beat are given
@@ -420,14 +421,19 @@ extrinsic requests.
 Extrinsic requests are taken one a cycle with sx_llr_ready high. Update beats
 reach the slices at most one every U cycles, and a request of either kind that
 follows an update beat reaches the slices U cycles after it. While an update
-pass runs, sx_llr_ready is high on one edge in U. After an extrinsic request or
-beat 127 it can also be high on the edge after the next update beat, and it
-then stays low for 2 x U - 2 edges. Passes of either kind sent in order follow each
-other with no stall beyond that rate. An update pass sent without pauses gives
-a soft_sector_cycles of at most 128 x U - 1. An extrinsic pass sent at once
+pass runs, sx_llr_ready is high on one edge in U. After an extrinsic request,
+after beat 127, or at the start of a pass, it can also be high on the edge
+after the next update beat, and it then stays low until that beat has gone to
+the slices, for at most 2 x U - 1 edges (3 at 64 lanes, 7 at 32 lanes).
+Passes of either kind sent in order follow each other with no stall beyond
+that rate. An update pass sent without pauses gives a soft_sector_cycles of
+at most 128 x U - 1. An extrinsic pass sent at once
 after beat 127 of an update pass, with or without pauses in that pass, starts
-within U edges of that beat and gives an extrinsic_sector_cycles of 128. An
-extrinsic request sent in the middle of an update pass delays the rest of that
+within U edges of that beat and gives an extrinsic_sector_cycles of 128.
+Extrinsic requests sent between beats 125 and 127 of that update pass can
+delay the start to U + 1 edges at 64 lanes and to 2 x U edges at 32 lanes, and
+at 32 lanes they raise extrinsic_sector_cycles to at most 131. An extrinsic
+request sent in the middle of an update pass delays the rest of that
 pass by two edges, and an extrinsic pass sent after an unfinished update pass
 takes one cycle more than 128.
 
@@ -668,12 +674,13 @@ order is correct.
    * - Two macros written on one edge, and a command of either group in the
        next cycle
      - Each macro forwards its own last write. No update is lost.
-   * - Beat 0 of one group and one member on both streams in one cycle
+   * - Beat 0 of one group and one member on both streams, accepted in one
+       cycle
      - hs0's sector is decided first and hs1's against the maps as hs0 left
        them. Two data sectors or two declarations make hs1's a duplicate. A
        declaration on hs0 and data on hs1 make hs1's a recovery, and data on
        hs0 and a declaration on hs1 make hs1's a duplicate.
-   * - Beat 0 of two members of one FREE slot in one cycle
+   * - Beat 0 of two members of one FREE slot, accepted in one cycle
      - The slot opens once, and both sectors are decided in stream order.
    * - A failed member declared twice
      - The second declaration is a duplicate. The group's state is unchanged.
@@ -681,7 +688,9 @@ order is correct.
      - It is a duplicate.
    * - A group close while a stream is in the middle of a sector of the slot
      - The rest of the sector is dropped and counted. Its beats do not
-       reopen the slot, since only a beat 0 opens one.
+       reopen the slot, since only a beat 0 opens one. A sector whose beat 0
+       was accepted before the close counts as in the middle, also while that
+       beat waits at the pairing stage.
    * - A sector in progress when its group would otherwise be complete
      - The group is judged only after the sector's last beat and last write.
    * - A write of MEMBERSg while slot g is open

@@ -212,17 +212,16 @@ chooses which heads go on.
   pairs, also across the end of a sector.
 * Heads of different groups both go in the same cycle, to different macros.
 * A head with no head on the other stream goes at once.
-* A head that waits for a soft drain (see Group tracker) holds only its own
-  stream, unless the other head is its pair partner.
 
-The group tracker decides each sector at its beat 0 as the beat passes the
-pairing stage. Beats of sectors taken as data become commands, each with its
-group, word (the beat number), data and fresh flag. Beats of failure
-declarations and of dropped sectors keep their place in the pairing but send no
-command, so two streams stay in step across a declared failure. The two beats
-of a cycle use the two command lanes of the slices, and each slice receives its
-64 bits of each beat. The fresh flag is set when the word's bit in the slot's
-written-word map is clear, and the bit is set as the command leaves.
+The group tracker decides each sector when its beat 0 is accepted (see Group
+tracker), whether or not the beat then waits at the pairing stage. Beats of
+sectors taken as data become commands, each with its group, word (the beat
+number), data and fresh flag. Beats of failure declarations and of dropped
+sectors keep their place in the pairing but send no command, so two streams
+stay in step across a declared failure. The two beats of a cycle use the two
+command lanes of the slices, and each slice receives its 64 bits of each beat.
+The fresh flag is set when the word's bit in the slot's written-word map is
+clear, and the bit is set as the command leaves.
 
 Syndrome update
 ---------------
@@ -257,8 +256,10 @@ Each macro has its own forwarding register, which holds the word number and the
 data of its last write. A command whose read is captured on the same edge as a
 write of the same word takes the forwarding register instead of the read data.
 A word hit in two consecutive cycles therefore loses no update, also when two
-macros are written on one edge. A fresh command counts its read data as zero,
-whatever the macro or the forwarding register holds.
+macros are written on one edge. A rebuild read or a slot-0 update whose read is
+captured on the edge that writes its word also takes the forwarding register.
+A fresh command counts its read data as zero, whatever the macro or the
+forwarding register holds.
 
 Each slice reports, per macro, whether the word it wrote is nonzero. The group
 tracker ORs the flags of the four slices and keeps one nonzero-word map per
@@ -383,12 +384,14 @@ update beat other than beat 127, through any pause. sx_llr_ready is then high
 on one edge in U, and each update beat goes to the slices in the cycle after it
 is accepted.
 
-The second update beat after an extrinsic beat, or after beat 127 of an update
-pass, can be accepted one edge early and then waits in the skid buffer. sx_llr_ready
-then stays low until that beat has left, which costs no edge against the update
-rate because the beat came early. The skid buffer is therefore empty at the end
-of every update pass, and an extrinsic pass that follows at once is taken at
-one beat a cycle, every beat going straight to the slices. An extrinsic request
+The second update beat after an extrinsic beat, after beat 127 of an update
+pass or at the start of a pass can be accepted one edge early and then waits in
+the skid buffer. sx_llr_ready then stays low until that beat has left, which
+costs no edge against the update rate because the beat came early. Unless
+extrinsic requests are sent between beats 125 and 127 of an update pass, the
+skid buffer is therefore empty at the end of the pass, and an extrinsic pass
+that follows at once is taken at one beat a cycle, every beat going straight to
+the slices. An extrinsic request
 sent in the middle of an update pass delays the rest of that pass by two edges,
 because the edge after the request is held for the expected update beat. For
 the same reason an extrinsic pass sent after an unfinished update pass takes
@@ -396,10 +399,10 @@ one cycle more than 128.
 
 The path of an extrinsic beat that goes straight to the slices takes seven
 edges. A beat that waits in the skid buffer takes one edge more for each cycle
-that it waits, at most U more, and the requests that follow it at once keep
-the extra edge until the request stream pauses. An extrinsic beat waits
-only when it is accepted within U edges after an update beat has gone to the
-slices, or behind another request that waited.
+that it waits, at most U more. An extrinsic beat can wait only when it is
+accepted within U edges after an update beat, or as the next request after
+such a request, with no edge between at which sx_llr_ready is high and no beat
+is offered.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +467,9 @@ is not in MEMBERSg opens the slot in the same way, and its sector is then
 dropped and counted with the rest of its beats. Member numbers 9 to 15 are
 outside every mask.
 
-**Decisions.** The decision on a sector is made at its beat 0 and kept through
-its beat 127. When both streams present beat 0 of one group in one cycle, hs0's
-sector is decided first.
+**Decisions.** A sector is decided in the cycle after the edge that accepts
+its beat 0 at the port, in the order of acceptance with hs0 first within a
+cycle, and the decision is kept through its beat 127.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +515,10 @@ before its read starts.
 received or failed, no stream is in the middle of a sector naming the slot, and
 none of its commands is still in the slice pipeline, which means that the last
 write has landed and its nonzero flags have returned. On completion, the number
-of failed members decides the next state.
+of failed members decides the next state. Groups that complete in one cycle
+are judged one a cycle, lowest slot first, and a rebuild start or a grant
+chooses only among the slots that were already in REBUILD or SOFT in the cycle
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -577,25 +583,31 @@ of two 256x128 buffers, while the CRC runs over 128 bits a cycle.
 When a buffer is filled and its CRC is known, the REBUILT event is counted, and
 the CRC_FAIL event as well if the CRC is not zero. The buffer then drains at one
 word a cycle on the rebuilt-sector port while the other buffer fills. The read
-of the next group starts only when the buffer that it fills has drained
-completely, so a read that has started never waits, and rb_ready held low
+of the next group starts only when the last word of the buffer that it fills
+has been read from its macro, even while up to three of its words still wait
+for rb_ready, so a read that has started never waits, and rb_ready held low
 stalls the rebuild unit and leaves waiting slots in REBUILD. In a stream of
 rebuilds the fill and the drain run at the same rate, and rb_valid can fall for
-a few cycles between sectors. With a buffer free, the first word of a rebuilt
-sector follows the last write of the sector that completed the group by the
-256 cycles of the read and a few cycles of pipeline.
+a few cycles between sectors. With a buffer free and rb_ready high, the first
+word of a rebuilt sector is taken 276 cycles after the last beat of the group's
+last sector is accepted, or 271 cycles after it when that sector is a failure
+declaration, and the read takes 256 of these cycles.
 
 Even buffer words are held in macro 0 and odd ones in macro 1. The fill writes
 each returned syndrome word into macro 0 in the cycle after its rd_data and
 into macro 1 a cycle later, and a drain read waits for a cycle in which the
 fill does not write its macro. The output register and a skid buffer of two
 words behind it hold no spare word, so a drain read that waits while rb_ready
-is high shows as a cycle with rb_valid low. When a read starts while the
-drain's next word is odd, its first request therefore goes out one cycle late,
-and the fill and a running drain then use the two macros in turn. A drain that
-starts while a fill runs can wait once before its first word. After rb_ready
-has been held low while a fill runs, the drain can wait once more when it goes
-on, and rb_valid can then fall for one cycle, in that sector or the next.
+is high shows as a cycle with rb_valid low. The fill and the drain therefore
+use the two macros in turn whichever starts first. When a read starts while
+the drain's next word is odd, its first request goes out one cycle late. A
+drain holds its word 0 for one cycle when a request of the fill issued one,
+three or five cycles before writes macro 0 in the cycle of one of its even
+words, so a drain that starts while a fill runs waits at most once, before its
+first word, and with rb_ready high rb_valid does not fall inside a sector.
+After rb_ready has been held low while a fill runs, the drain can wait once
+more when it goes on, and rb_valid can then fall for one cycle, in that sector
+or the next.
 
 Register port crossing
 ----------------------
@@ -635,11 +647,12 @@ qualified data.
      - pclk
      - 1
 
-Without reset, reg_ack rises about five pclk cycles after reg_req is first
-sampled high. The request level falls as soon as the acknowledge level is seen,
-so an access is performed once. The register file drops the acknowledge level
-when it sees the request level low, and the front end starts the next access
-only when it sees the acknowledge level low.
+Without reset and at the periods of the clock table, reg_ack rises at the
+fourth pclk edge after the one that first samples reg_req high, or at the
+fifth when a synchronizer takes a cycle more. The request level falls as soon
+as the acknowledge level is seen, so an access is performed once. The register
+file drops the acknowledge level when it sees the request level low, and the
+front end starts the next access only when it sees the acknowledge level low.
 
 The register file also drives a ready level, which is low while the clk domain
 is in reset and rises once its request synchronizer has settled and reads low.
@@ -730,6 +743,9 @@ Clocks and resets
      - 10 ns
      - register port front end, asynchronous to clk
 
+pclk can have any period of 5.0 ns or more, with no frequency or phase
+relation to clk.
+
 rst_n resets the clk domain and prst_n the pclk domain. Each reset pin is taken
 through a two-flop synchronizer in its own domain, for assertion as well as
 release, and no flop has an asynchronous reset, because the ASAP7 scan flops
@@ -740,15 +756,17 @@ outputs therefore change only just after a clock edge.
 
 Counting the clock edges from the first one after a reset pin falls, the
 synchronizer output falls after the second edge, and the handshake outputs are
-cleared at the third edge.
-With the fall close to an edge, each step may come one edge later. A transfer
-that completes at the third edge is discarded with everything in flight. While a
-domain is in reset its ports accept nothing. Release takes the same two steps in
-the same order, and a port accepts a transfer only once the logic behind it has
-left reset. A request raised in the first cycle after release is therefore held
-by the sender until it is accepted. The slices take the top's logic reset,
-which they may register once more. Both clocks must run during a reset, and
-each reset pin is held low for at least four pclk cycles.
+cleared at the third edge. With the fall close to an edge, each step may come
+one edge later. A transfer that completes at the third edge is discarded with
+everything in flight. While a domain is in reset its ports accept nothing.
+Release takes the same two steps in the same order, and a port accepts a
+transfer only once the logic behind it has left reset. A request raised in the
+first cycle after release is therefore held by the sender until it is accepted.
+Counting from the first clk edge after rst_n rises, hsN_ready rises at the
+third edge and sx_llr_ready at the fifth, or one edge later with the rise close
+to an edge. The slices take the top's logic reset, which they may register once
+more. Both clocks must run during a reset, and each reset pin is held low for
+at least four pclk cycles.
 
 A reset of the clk domain alone (rst_n) has these effects.
 
@@ -1269,3 +1287,15 @@ that gives the reason names the change.
        one word further ahead gave the same failure on its own, because with
        rb_ready high the drain never gets ahead of the port, and it adds 136
        flip-flops. After the change all eleven bench runs pass.
+   * - A drain holds its word 0 for one cycle when a request of the fill
+       issued one or three cycles before would write macro 0 on one of its
+       even words (u_rebuild.issue_history_q).
+     - A report of a case: two groups of one failed member each, the second
+       group's data sector starting 259 or 261 cycles after the first's, and
+       rb_ready high. The second group's read started a few cycles before the
+       first group's buffer was checked, so no drain was running to delay its
+       first request; the drain then began before the fill's first write, and
+       its word 2 (or word 4) met the fill's write to macro 0, so rb_valid fell
+       for one cycle inside the sector. The bench run +test=hard with these two
+       spacings failed with "rb_valid low inside a rebuilt sector that rb_ready
+       never held, after word 1" before the change and passes after it.
