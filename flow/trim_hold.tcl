@@ -38,7 +38,12 @@ proc port_hold_margin {} {
         error "port hold margin: no budgeted input found"
     }
     set pins {}
-    foreach cell [all_fanout -from $ports -endpoints_only -only_cells] {
+    set seen {}
+    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 1e9] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {![llength $cell] || [dict exists $seen [get_full_name $cell]]} continue
+        dict set seen [get_full_name $cell] 1
         if {[get_property $cell ref_name] in $::blocks} continue
         set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
         if {[llength $clock_pin]} {
