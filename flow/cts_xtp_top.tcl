@@ -933,11 +933,18 @@ proc clock_root {net} {
     dict set ::root_of [$net getName] $root
     return $root
 }
+# The clk chains' scan ports count as well: sign-off holds the first and last flops of each chain
+# to the port skew bound, and release run release1's latest port register at sign-off
+# (u_rebuild.arrive_select[0].issue_macro_q, 74.5 ps after the mean) was the last flop of a chain.
+# The last scan port pair is the pclk chain's.
 proc port_register_clock_pins {} {
+    set last [expr {[llength [get_ports scan_in*]] - 1}]
     set ins [lsearch -all -inline -not -regexp [lmap p [get_ports -filter "direction == input"] {get_full_name $p}] \
-        {^(clk|pclk|scan_|reg_|prst|rst)}]
+        {^(clk|pclk|scan_en|reg_|prst|rst)}]
+    set ins [lsearch -all -inline -not -exact $ins "scan_in\[$last\]"]
     set outs [lsearch -all -inline -not -regexp [lmap p [get_ports -filter "direction == output"] {get_full_name $p}] \
-        {^(scan_|reg_)}]
+        {^(reg_)}]
+    set outs [lsearch -all -inline -not -exact $outs "scan_out\[$last\]"]
     set cells {}
     foreach path [find_timing_paths -from [get_ports $ins] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
         set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
