@@ -203,11 +203,9 @@ registers, and sign-off requires every port register to lie within 50 ps (5%
 of the period) of that mean at every corner. An SoC register that sends to or
 takes from the block must be clocked at that mean arrival, so the SoC's tree
 must reach clk's pin earlier than those registers by the block's insertion
-delay. In the sign-off of release run release1 (commit e6fab59) the port
-registers of clk lie up to 74.5 ps from their mean at SS (536.1 ps), 63.9 ps
-at TT and 58.0 ps at FF; the worst is the rebuild unit's
-u_rebuild.arrive_select[0].issue_macro_q, so the 50 ps bound is not yet met
-at any corner (signoff/pending). pclk's port registers lay within 3.6 ps of their mean of
+delay. In the sign-off of run top-route12 (commit 0080421) the port
+registers of clk lie within 29.8 ps of their mean at SS (477.6 ps), 21.3 ps
+at TT and 20.6 ps at FF, the scan chains' first and last flops included. pclk's port registers lay within 3.6 ps of their mean of
 66.1 ps at SS in run top-route10.
 
 The block's constraints allow 30 ps of setup and 8 ps of hold uncertainty on
@@ -341,14 +339,14 @@ Status
 
 The design is not signed off. xtp_slice passed a whole sign-off run with
 --record and with --release (runs slice-route4 and slice-route5). xtp_top's
-latest layout (release run release1, commit e6fab59) routes on M2 to M7 as
-the specification gives, with 0 markers after the route and both routed ECO
-rounds, and meets setup (+2.8 ps at SS), but misses hold by 23.6 ps at SS and
-22.5 ps at FF on inputs of the soft exchange port, and port skew at every
-corner and 3 signal pins' slew stay open (runs/release1.rst). The hand-off
-views of both levels were last written and read back by make handoff from
-the final databases of runs slice-route5 and top-route11, not from
-release1's. The items
+latest layout (run top-route12, commit 0080421) routes on M2 to M7 as the
+specification gives, with 1 router marker after the route and both routed
+ECO rounds (drc passes at sign-off), and meets hold and port skew, but
+misses setup by 15.8 ps at SS on inputs of the soft exchange port and
+clock-pin slew by 10.4 ps at TT, and 10 signal pins' slew stay open
+(runs/top-route12.rst). The hand-off views of both levels were last written
+and read back by make handoff from the final databases of runs slice-route5
+and top-route11, not from top-route12's. The items
 still open stand in signoff/pending, each with its figure and cause, and the
 README gives the state of every target. The hand-off views are written from
 the best routed database of each level, so a view can be handed over before

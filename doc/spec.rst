@@ -942,8 +942,11 @@ with hold unchanged. In release run release1 it took out 142 and 6 buffers,
 and sign-off then missed hold by 23.6 ps at SS on 180 of those inputs, where
 the flow's final report read +13.7 ps: on these inputs the flow's hold
 figure reads about 25 to 37 ps better than sign-off's, and 15 ps of it was not
-enough. The second round's hold repair runs only when its hold figure is
-below 0, so its +0.4 ps in that run left its 5 ps margin unused.
+enough. The registers behind the inputs whose budgets count from the mean
+clock arrival (sx_*, hs0_*, hs1_* and rb_ready, 2,176 clock pins) therefore
+keep 40 ps of hold margin more in both routed rounds, in the trimming and in
+the hold repairs, and the second round's hold repair runs whenever its hold
+figure is below its 5 ps margin.
 
 The second routed round mends setup to a margin of 15 ps, since on run
 top-route11 its own figures read +8.2 ps on the soft exchange port's inputs
@@ -1034,7 +1037,12 @@ by half the difference between the setup slack of its own paths and that of
 the paths into it, at most 250 ps (177 to 245 ps in run top-route10), and the
 hold repair pads its scan-in path.
 
-Port registers that stand more than 20 ps after the port registers' mean at
+Port registers are the registers on paths from the inputs and to the outputs
+other than those of the register port, the clock and the resets, the clk scan
+chains' first and last flops included (3,368 registers): sign-off holds these
+to the port skew bound too, and in release run release1 the last flop of a
+chain, u_rebuild.arrive_select[0].issue_macro_q, stood 74.5 ps after the mean
+at SS. Port registers that stand more than 20 ps after the port registers' mean at
 the tree's stage move to a register-tree clock buffer within 60 um that brings
 them nearer the mean, never earlier than the mean less 20 ps (65 registers in
 run top-route10).

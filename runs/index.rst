@@ -342,3 +342,13 @@ markers in sign-off.
      - 0 after the route and after each ECO round's route; drc passes at sign-off
      - 5,716.2 (cells, final)
      - release1.rst
+   * - top-route12 (make top in the work folder; synthesis at commit 06fcc6f, tree on at commit 0080421; slice from release1's files, signed off)
+     - xtp_top
+     - route (1 marker), two routed ECO rounds (1 marker), final, GDS, sign-off with every check
+     - -15.8 (sign-off, func, SS); -12.4 (final report); -8.9 at global route
+     - -1,051 (sign-off)
+     - +8.1 SS, +9.0 FF (sign-off)
+     - 0
+     - 1 after the route and after each ECO round's route (M2 spacing, VSS to clk_regs); drc passes at sign-off
+     - 6,065.6 (cells, final)
+     - top-route12.rst

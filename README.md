@@ -10,13 +10,13 @@ xtp_slice, with 34 SRAM macros in all. The specification is doc/spec.rst, the
 ports and registers are doc/interface.rst, and the plan's review is
 doc/design_review.rst.
 
-<img src="runs/xtp_slice_route4.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_release1.png" width="320" alt="xtp_top routed">
+<img src="runs/xtp_slice_route4.png" width="160" alt="xtp_slice routed"> <img src="runs/xtp_top_route12.png" width="320" alt="xtp_top routed">
 
 *xtp_slice as routed in run slice-route4 (left, drawn by flow/report.tcl from
 the final database): the four 64x256 state macros
 in two columns with the soft lanes in the channel between them, the soft port
 registers along the north edge, the four 128x64 syndrome macros in the south
-part. xtp_top as routed in release run release1 (right, drawn the same way): the
+part. xtp_top as routed in run top-route12 (right, drawn the same way): the
 four slices in a row under the north strip of soft exchange registers, the
 hard ports, tracker and rebuild logic below them, and the two 256x128 rebuild
 buffers side by side at the east edge, 8 um below the row.*
@@ -28,25 +28,30 @@ with SIGNOFF PASS on run slice-route5 (commit e168d93, runs/slice-route5.rst),
 the slice rebuilt by make from an empty build folder, and `--release` passes
 there too. xtp_top is not signed off.
 
-Release run release1 (runs/release1.rst) is `make signoff` from a clean
-checkout with an empty build folder, carried on in pieces in one session:
-its slice at commit 07db2da, where signoff-slice passed (SIGNOFF PASS, 28
-passed), and its top at commit e6fab59 (the commits after it change documents,
-records and signoff/pending only). Its top routes with 0 markers after the
-route and after both routed ECO rounds, and its sign-off, with every check,
-ended SIGNOFF FAIL: 26 checks pass, setup is met (+2.8 ps at SS), clock slew
-is met, drc, lvs, routing, IR (0.839% VDD, 1.322% VSS), power and the
-simulations pass; failed are hold (-23.6 ps at SS and -22.5 ps at FF on 180
-to 254 inputs of the soft exchange port, whose hold padding the routed ECO's
-new trimming took out on the flow's hold figure, which read about 25 to 37 ps
-better than sign-off's) and port-register skew (74.5 ps at SS against 50 ps, 4
-registers); open are the slew of 3 signal pins at SS (worst 339.2 ps against
-320 ps) and the top's record. Own checks of that run: scan-shift, four-state
-and targets pass; flat-timing fails on the same inputs' hold (-11.9 ps at SS,
--9.8 ps at FF; -2.1 ps in shift). No release has been named: release 1.0
-waits for a `make signoff` that ends with SIGNOFF PASS at both levels.
-make handoff and the IR maps were last run on run top-route11, whose
-figures doc/ir.rst and the hand-off still give.
+Run top-route12 (runs/top-route12.rst) is the latest top: make top from an
+empty build folder in the work folder, on the RTL with the rebuild unit's
+drain hold (synthesis at commit 06fcc6f) and the flow of commit 0080421 from
+the tree on, over a slice built by make from the same files as release run
+release1's slice, whose sign-off ended SIGNOFF PASS (29 passed) again,
+although its routed ECO left 87 router markers (the flow's slice ECO routes
+in sessions of its own from the commit after the run, 0 markers on a trial
+of the same slice). The
+top's sign-off, with every check, ended SIGNOFF FAIL: 27 checks pass, hold is
+now met (+8.1 ps at SS, +9.0 ps at FF), port-register skew is met (29.8 ps
+against 50 ps), and drc, lvs, routing, IR (0.798% VDD, 0.957% VSS), power and
+the simulations pass; failed are setup (-15.8 ps at SS on 389 inputs of the
+soft exchange port, padded for hold by the routed rounds against setup
+figures that a hold-only pin uncertainty made 30 ps too good, mended in the
+flow after the run but not yet run) and clock-pin slew (70.4 ps at TT against
+60 ps, 4 pins); open are the slew of 10 signal pins at SS (worst 352.1 ps
+against 320 ps) and the top's record. Own checks: scan-shift, four-state and
+targets pass; flat-timing fails on the same inputs' setup (-25.4 ps at SS),
+with hold met. make top's floorplan check fails on one launch register that
+now ends a scan chain, so `make signoff` stops before the top's sign-off
+until that is mended; the sign-off above was run by hand on the same build.
+No release has been named: release 1.0 waits for a `make signoff` that ends
+with SIGNOFF PASS at both levels. make handoff and the IR maps were last run
+on run top-route11, whose figures doc/ir.rst and the hand-off still give.
 
 The figures below come from the runs named in the last column, recorded under
 runs/. The open items are listed in signoff/pending with their figures.
@@ -54,22 +59,22 @@ runs/. The open items are listed in signoff/pending with their figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS 0.63 V 100 C in func and shift | sign-off: setup +30.4 ps (func), extracted, propagated clocks | slice-route5 |
-| clock, top | the same | sign-off: setup +2.8 ps (func, SS); the flow's final report +14.4 ps; -26.1 ps at global route; shift mode +729.8 ps | release1 |
-| hold | met at SS and FF | slice sign-off +3.4 ps; top sign-off -23.6 ps at SS and -22.5 ps at FF (180 and 254 inputs of the soft exchange port, sx_llr_data[99] to u_soft_port.port_data_q[99]); flat timing -11.9 ps at SS, -9.8 ps at FF on the same paths | slice-route5, release1 |
+| clock, top | the same | sign-off: setup -15.8 ps (func, SS; +96.1 ps at TT); the flow's final report -12.4 ps; -8.9 ps at global route; shift mode +767.1 ps; +2.8 ps at SS in release run release1 | top-route12, release1 |
+| hold | met at SS and FF | slice sign-off +3.4 ps; top sign-off +8.1 ps at SS, +9.0 ps at FF; flat timing +8.1 ps at SS, +6.4 ps at FF | slice-route5, top-route12 |
 | hard_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 255 x 64 = 16,320 | bench, +test=workload |
 | mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top: mutants check passes | slice-route5, top-route10 sign-off |
 | coverage | 90% of lines and branches | coverage check passes at both levels (100% lines and branches at the top in run top-route9) | slice-route5, top-route10 sign-off |
-| SLVT share | at most 25% per level | slice 0% (0 of 13,182 cells), top 0% (0 of 39,990 cells) (make targets) | slice-route5, top-route11 |
+| SLVT share | at most 25% per level | slice 0% (0 of 13,185 cells), top 0% (0 of 43,414 cells) (make targets) | slice of top-route12, top-route12 |
 | slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed (make targets, 51 to 55%), 55.4% (fill aside) in the final layout | slice-route5 |
 | top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels between slices 9.72 to 10.15 um, rebuild buffer u_rebuild.u_buffer0 to u_slice3 8.02 um (28.18 um in run top-route9) | top-route11 |
-| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,182 in its final layout; top 30,705 as placed in run top-route9 (tap cells aside), 38,894 in release run release1's final layout (39,990 in run top-route11) | slice-route5, top-route9, release1 |
+| cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,182 in its final layout; top 30,705 as placed in run top-route9 (tap cells aside), 43,420 in run top-route12's final layout (38,894 in release run release1) | slice-route5, top-route9, top-route12 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
 | scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route5, top-route11 |
-| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.839% VDD, 1.322% VSS at virus power; both levels at 1.25 times 1.42% VDD, 2.00% VSS (make targets); estimates, on the SRAM power estimates | slice-route5, release1 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, with --record and with --release (run slice-route5) and in release run release1; top: SIGNOFF FAIL, 26 checks passed, every check run; failed hold and port skew, open signal slew and record | slice-route5, release1 |
+| static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.798% VDD, 0.957% VSS at virus power; both levels at 1.25 times 1.36% VDD, 1.54% VSS (make targets); estimates, on the SRAM power estimates | slice-route5, top-route12 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, with --record and with --release (run slice-route5), in release run release1 and for run top-route12 (29 passed); top: SIGNOFF FAIL, 27 checks passed, every check run; failed setup and clock-pin slew, open signal slew and record | slice-route5, top-route12 |
 
 ## Building and testing
 
