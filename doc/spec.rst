@@ -946,7 +946,12 @@ enough. The registers behind the inputs whose budgets count from the mean
 clock arrival (sx_*, hs0_*, hs1_* and rb_ready, 2,176 clock pins) therefore
 keep 40 ps of hold margin more in both routed rounds, in the trimming and in
 the hold repairs, and the second round's hold repair runs whenever its hold
-figure is below its 5 ps margin.
+figure is below its 5 ps margin. These pins, like the slices' clock pins
+below, are given the clock's setup uncertainty with their hold margin,
+because an uncertainty set on a pin replaces the clock's for both checks: set
+for hold alone it left them none for setup, the rounds read setup 30 ps too
+good there, and in run top-route12 their hold repairs padded 389 of these
+inputs until sign-off missed setup by 15.8 ps at SS.
 
 The second routed round mends setup to a margin of 15 ps, since on run
 top-route11 its own figures read +8.2 ps on the soft exchange port's inputs
@@ -1061,7 +1066,8 @@ stood 60.7 ps after the mean at sign-off against about 35 ps at the tree's
 stage.
 
 The top's hold repair gives the slices' inputs 15 ps more margin than the rest
-(an uncertainty on the slices' clock pins in the flow's repair sessions only):
+(an uncertainty on the slices' clock pins in the flow's repair sessions only,
+with the clock's setup uncertainty kept):
 flat timing of runs top-route9 and slice-route5 read -6.0 ps at FF into
 u_slice1/soft_beat_q[0] where the top's timing on the slice's view read
 +6.3 ps. The view's 12 ps of optimism on that arc is not explained; the

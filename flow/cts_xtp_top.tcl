@@ -19,6 +19,7 @@ proc set_clock_wires {} {
 proc slice_hold_margin {} {
     set pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $::blocks 0]" *] -filter "lib_pin_name == clk"]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::slice_hold_margin_ps}] $pins
+    set_clock_uncertainty -setup $::setup_uncertainty_ps $pins
     puts "hold: [llength $pins] slice clock pins with $::slice_hold_margin_ps ps of hold margin more"
 }
 set_clock_wires

@@ -23,6 +23,7 @@ free_scan_enable
 # hold figure of this round.
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $blocks 0]" *] -filter "lib_pin_name == clk"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty_ps + $slice_hold_margin_ps}] $slice_clock_pins
+set_clock_uncertainty -setup $setup_uncertainty_ps $slice_clock_pins
 
 # Every net gets the placement's estimate first and the extracted parasitics over it, so that
 # a net that a repair adds or changes is estimated from its placement rather than taken as a

@@ -64,6 +64,7 @@ proc repair_timing {args} {
         # the slices' inputs with the margin of the tree's stage (flow/cts_xtp_top.tcl)
         set pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $::blocks 0]" *] -filter "lib_pin_name == clk"]
         set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::slice_hold_margin_ps}] $pins
+        set_clock_uncertainty -setup $::setup_uncertainty_ps $pins
     }
     eco_repair_timing {*}$args
 }

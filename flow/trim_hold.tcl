@@ -54,6 +54,7 @@ proc port_hold_margin {} {
         error "port hold margin: no register behind [llength $ports] budgeted inputs"
     }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::port_hold_margin_ps}] $pins
+    set_clock_uncertainty -setup $::setup_uncertainty_ps $pins
     puts "hold: [llength $pins] clock pins of registers behind [llength $ports] budgeted inputs with $::port_hold_margin_ps ps of hold margin more"
 }
 proc trim_hold_buffers {} {

@@ -76,6 +76,11 @@ set useful_skew {u_soft_launch*.syn_zero_q* 250.0}
 set hold_margin_ps 10
 # the constraints' hold uncertainty, and the margin more at the slices' inputs (flow/cts_xtp_top.tcl)
 set hold_uncertainty_ps 8
+# A clock uncertainty set on a pin replaces the clock's for both checks, so the pins that take
+# more hold margin are given the clock's setup uncertainty again with it: set for hold alone,
+# their setup read 30 ps better (sx_llr_data[99] into u_soft_port.port_data_q[99] on the top's
+# floorplan database).
+set setup_uncertainty_ps 30
 set slice_hold_margin_ps 15
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 # M2 and M3 take most of the router's markers on the top (12,022 after the first iteration of a
