@@ -93,7 +93,7 @@ $(SLICE_ROUTE): $(SLICE_GRT)
 # the last setup and hold misses, mended on the routed database
 $(SLICE_ECO): $(SLICE_ROUTE)
 	$(call run_stage,8_extract,EXTRACT_STAGE=8_route openroad -exit flow/extract.tcl)
-	$(call run_stage,8_eco,openroad -exit flow/eco.tcl)
+	$(call run_stage,8_eco,openroad -exit flow/eco_$(SLICE).tcl)
 	$(call slice_done,eco)
 
 $(SLICE_FINAL): $(SLICE_ECO)
