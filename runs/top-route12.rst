@@ -89,7 +89,7 @@ The rounds' setup repairs therefore did not run (30 ps over their margins),
 and their hold repairs kept setup margins that were 30 ps short on those
 registers. The slices' clock pins take their hold margin the same way in the
 tree's stage and both rounds. The fix, the clock's setup uncertainty set on
-the same pins, is in the commit after this run and was not run here.
+the same pins, is commit 6987325 and was not run here.
 
 Sign-off
 ========
@@ -141,7 +141,7 @@ its guides: 4,441 markers after its first iteration, 87 after its last (82
 M2 spacing between clock nets and the rails, 3 end-of-line keep-out, 2
 shorts). Sign-off's drc, lvs and routing checks passed on that slice. The
 slice's ECO with each route call in a session of its own and the failing
-cell mirrored (flow/eco_xtp_slice.tcl, the commit after this run), run by
+cell mirrored (flow/eco_xtp_slice.tcl, commit dc29d4d), run by
 hand on a copy of the same routed slice at 4 threads, met the same DRT-1231,
 mirrored the cell and routed in a second session to 0 markers (2,049 s),
 with the same timing (setup +34.9 ps, hold +3.0 ps in func). It was not used

@@ -34,7 +34,7 @@ drain hold (synthesis at commit 06fcc6f) and the flow of commit 0080421 from
 the tree on, over a slice built by make from the same files as release run
 release1's slice, whose sign-off ended SIGNOFF PASS (29 passed) again,
 although its routed ECO left 87 router markers (the flow's slice ECO routes
-in sessions of its own from the commit after the run, 0 markers on a trial
+in sessions of its own from commit dc29d4d, 0 markers on a trial
 of the same slice). The
 top's sign-off, with every check, ended SIGNOFF FAIL: 27 checks pass, hold is
 now met (+8.1 ps at SS, +9.0 ps at FF), port-register skew is met (29.8 ps
@@ -42,7 +42,7 @@ against 50 ps), and drc, lvs, routing, IR (0.798% VDD, 0.957% VSS), power and
 the simulations pass; failed are setup (-15.8 ps at SS on 389 inputs of the
 soft exchange port, padded for hold by the routed rounds against setup
 figures that a hold-only pin uncertainty made 30 ps too good, mended in the
-flow after the run but not yet run) and clock-pin slew (70.4 ps at TT against
+flow at commit 6987325 but not yet run) and clock-pin slew (70.4 ps at TT against
 60 ps, 4 pins); open are the slew of 10 signal pins at SS (worst 352.1 ps
 against 320 ps) and the top's record. Own checks: scan-shift, four-state and
 targets pass; flat-timing fails on the same inputs' setup (-25.4 ps at SS),
@@ -52,6 +52,9 @@ until that is mended; the sign-off above was run by hand on the same build.
 No release has been named: release 1.0 waits for a `make signoff` that ends
 with SIGNOFF PASS at both levels. make handoff and the IR maps were last run
 on run top-route11, whose figures doc/ir.rst and the hand-off still give.
+Commits 6987325 and dc29d4d change the flow after run top-route12 and have
+not been run on a layout; a make run at the landing commit rebuilds both
+levels.
 
 The figures below come from the runs named in the last column, recorded under
 runs/. The open items are listed in signoff/pending with their figures.
@@ -65,14 +68,14 @@ runs/. The open items are listed in signoff/pending with their figures.
 | extrinsic_sector_cycles | at most 128 | 128 | bench, +test=workload |
 | extrinsic_latency_cycles | at most 8 (6 planned) | 7 | bench, +test=workload |
 | soft_sector_cycles x soft_lanes | at most 16,384 | 255 x 64 = 16,320 | bench, +test=workload |
-| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top: mutants check passes | slice-route5, top-route10 sign-off |
-| coverage | 90% of lines and branches | coverage check passes at both levels (100% lines and branches at the top in run top-route9) | slice-route5, top-route10 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 20 of 20 with its unit bench (86.7% and 70.0% by the top-level bench alone); top: 30 of 30 and 20 of 20 (signoff --only mutants at commit 06fcc6f), mutants check passes at sign-off | slice-route5, top-route12 sign-off |
+| coverage | 90% of lines and branches | coverage check passes at both levels (100% lines and branches at the top in run top-route9) | slice-route5, top-route12 sign-off |
 | SLVT share | at most 25% per level | slice 0% (0 of 13,185 cells), top 0% (0 of 43,414 cells) (make targets) | slice of top-route12, top-route12 |
 | slice outline | 1:2 at 53% utilization | 90.94 x 182.52 um (16,598 um2, goal 17,500 um2), 54.1% of all instances over the core as placed (make targets, 51 to 55%), 55.4% (fill aside) in the final layout | slice-route5 |
 | top outline | about 1.3:1, channels at most 12 um | 413.86 x 318.33 um (1.30:1, 131,742 um2, goal 170,000 um2), channels between slices 9.72 to 10.15 um, rebuild buffer u_rebuild.u_buffer0 to u_slice3 8.02 um (28.18 um in run top-route9) | top-route11 |
 | cells | slice 19,000, top 16,000, total 92,000 as placed | slice 13,182 in its final layout; top 30,705 as placed in run top-route9 (tap cells aside), 43,420 in run top-route12's final layout (38,894 in release run release1) | slice-route5, top-route9, top-route12 |
 | macros | 34 | 32 in the slices, 2 at the top | slice-route4 |
-| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,508 flops) | slice-route5, top-route11 |
+| scan chains | at most 400 flops, one clock each | slice 10 of 173 to 174; top 20 chains, 19 of 395 or 396 on clk and 1 of 55 on pclk; make scan-shift passes on both final netlists (60 chains, 14,510 flops) | slice-route5, top-route12 |
 | static IR drop | at most 3% per rail at 1.25 times virus power (top 2.0%, slice 0.4% at virus power) | slice sign-off 0.294% VDD, 0.278% VSS; top sign-off 0.798% VDD, 0.957% VSS at virus power; both levels at 1.25 times 1.36% VDD, 1.54% VSS (make targets); estimates, on the SRAM power estimates | slice-route5, top-route12 |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks passed, with --record and with --release (run slice-route5), in release run release1 and for run top-route12 (29 passed); top: SIGNOFF FAIL, 27 checks passed, every check run; failed setup and clock-pin slew, open signal slew and record | slice-route5, top-route12 |
 
