@@ -725,10 +725,9 @@ order is correct.
      - The exchange ends at the sector's beat 0, and the pass is abandoned.
        The hard beats do not wait for the rest of the pass. Later update
        beats of the group are dropped and later extrinsic requests refused.
-       The decision on the recovered sector can come some cycles after its
-       beat 0 is accepted, so either outcome is correct for soft beats of the
-       group accepted after that beat 0. The decoder array therefore ends the
-       exchange before it sends a recovered sector.
+       Either outcome is correct for soft beats of the group accepted after
+       that beat 0. The decoder array therefore ends the exchange before it
+       sends a recovered sector.
    * - A group close during soft exchange
      - The group gives up the soft state. Requests decided before the close
        are served normally, and beats decided after it are dropped or refused.

@@ -591,7 +591,8 @@ rebuilds the fill and the drain run at the same rate, and rb_valid can fall for
 a few cycles between sectors. With a buffer free and rb_ready high, the first
 word of a rebuilt sector is taken 276 cycles after the last beat of the group's
 last sector is accepted, or 271 cycles after it when that sector is a failure
-declaration, and the read takes 256 of these cycles.
+declaration, one cycle later in either case when its drain holds word 0 for the
+next group's fill, and the read takes 256 of these cycles.
 
 Even buffer words are held in macro 0 and odd ones in macro 1. The fill writes
 each returned syndrome word into macro 0 in the cycle after its rd_data and
