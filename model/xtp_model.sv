@@ -162,6 +162,8 @@ package xtp_model_pkg;
     bit [8:0] mask[4];
     bit [8:0] received[4];
     bit [8:0] failed[4];
+    // the slot has not opened since the last reset, so its maps read as their reset value
+    bit maps_at_reset[4];
     bit [8:0] recovering[4];
     bit [127:0] written[4];
     bit [127:0] nonzero[4];
@@ -208,6 +210,7 @@ package xtp_model_pkg;
         mask[g] = 0;
         received[g] = 0;
         failed[g] = 0;
+        maps_at_reset[g] = 1;
         recovering[g] = 0;
         written[g] = 0;
         nonzero[g] = 0;
@@ -271,6 +274,7 @@ package xtp_model_pkg;
       mask[g] = members_reg[g];
       received[g] = 0;
       failed[g] = 0;
+      maps_at_reset[g] = 0;
       recovering[g] = 0;
       written[g] = 0;
       nonzero[g] = 0;
@@ -639,8 +643,9 @@ package xtp_model_pkg;
         value[2] = owned && owner == g;
         value[12:4] = received[g];
         value[21:13] = failed[g];
-        // maps of a free slot
-        if (state[g] == SLOT_FREE)
+        // maps of a free slot: those of its last group, which are not modelled to
+        // the cycle, or zero when the slot has not opened since the reset
+        if (state[g] == SLOT_FREE && !maps_at_reset[g])
           care[21:4] = 0;
       end else if (addr == REG_SOFT) begin
         value[0] = owned;
